@@ -1,0 +1,71 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it. They worked concrete cases through the
+plan and reported the faults below, each with its failing case. The plan was
+changed for each. The last column names the testbench run (``+test=NAME``) or
+the flow run that covers the case.
+
+First review
+------------
+
+==== ======== ============================================ ============================================ ======================================
+id   severity failing case                                 fix                                          test or run
+==== ======== ============================================ ============================================ ======================================
+DR1  serious  Two lookups to one set arrive one cycle      The entry's valid bit and set are written at ``review`` (both ports, one set, same
+              apart. The second checks the table before    Q1, so the next cycle's check sees it.       cycle); the bench's check of one
+              the first entry is written, both read the                                                 outstanding read per set in every run;
+              old block and pick the same dirty victim.                                                 Murphi pipeline model
+DR2  serious  A retirement registered at T3 is missed by   Queue entries stay until their map write     ``errors`` (lookups 1 and 2 cycles
+              a lookup at Q1 or Q2 in that cycle, or one   lands; map reads at Q2 and decisions at T2   behind a failing return, and while
+              that reads the map before the queued         OR in queued retirements and the one being   queued); Murphi pipeline model
+              read-modify-write lands.                     registered; live entries of the region are
+                                                           marked and replayed.
+DR3  serious  A double error clears a way's valid bit, so  An uncorrectable way is neither hit nor      ``vectors``, ``errors`` (double error
+              invalid-first picks the failing way, and the victim and is written back empty.            that clears valid; full queue)
+              garbage is re-encoded as a valid line.
+DR4  serious  A lookup waiting on a set wakes on the tag   A waiting lookup wakes when the older entry  ``backpressure`` (``bm_req_ready`` low
+              write and hits before the older lookup's     is released: tag write gone, response and    for 300 cycles, one line from both
+              FILL has left, or its FILL overtakes the     records accepted on ``bm_req``.              ports); Murphi message model
+              older WRITEBACK.
+DR5  serious  A clean scrub read writes nothing, so a      Waiting is on the release of the older       ``review`` (scrub of a clean set and a
+              lookup waiting on a tag write never wakes    entry, which a scrub read reaches after its  lookup 10 cycles later); Murphi models
+              and the table leaks entries.                 return.                                      (deadlock)
+DR6  serious  With a stallable tag write, every entry      The tag write has no ready; entries keep     first synthesis of ``tag_slice``
+              must hold a 256-bit block (9,216 flops).     only compact results.
+DR7  serious  Trunk 250 ps plus slice tree 300 ps exceeds  Trunk at most 220 ps, slice tree at most     flat-timing script after the first
+              600 ps once derated.                         280 ps before derate.                        clock tree (not yet run)
+DR8  serious  Two saturated slices on a cold cache need    The throughput workload is defined and the   ``workload``, ``stress``
+              two FILLs a cycle against one request a      backing-memory bound is stated.
+              cycle.
+DR9  serious  The final revision's walker invalidates a    Retire first, then walk the region.          final-revision bench case (not yet
+              way set by set before retiring it, and a                                                  built)
+              write miss reallocates it.
+DR10 minor    Latency and entry lifetime were counted one  Latency 7 against 9, lifetime 68 cycles,     ``workload`` (FIGURE
+              cycle short.                                 depth at least 36.                           ``hit_latency_cycles``)
+==== ======== ============================================ ============================================ ======================================
+
+Second review
+-------------
+
+==== ======== ============================================ ============================================ ======================================
+id   severity failing case                                 fix                                          test or run
+==== ======== ============================================ ============================================ ======================================
+RR1  serious  Reads that end without a tag write (clean    A ``tag_wr_release`` pulse per slice ends    every run (the HBM model counts
+              scrub, replay) leak the controller's write   every such read.                             reservations and checks they return
+              slots until the slice hangs.                                                              to zero); ``review``
+RR2  serious  A forced miss on an uncorrectable way        A hit in a good way stands when another way  ``vectors``, ``review``
+              refetches stale data over a dirty line held  is uncorrectable; UNCORRECTABLE only when
+              in another, good way.                        no good way matches.
+RR3  serious  Nothing initializes the HBM tags or the      Both SRAMs are cleared after ``rst_n``;      ``resets``, ``review`` (garbage HBM
+              map after power-up or ``rst_n``.             lookups are held off until software runs     contents, ``rst_n`` in mid-traffic)
+                                                           INIT over the sets in use.
+RR4  serious  A retired way with a permanent fault forces  An uncorrectable way that is already         ``vectors``, ``review`` (stuck way)
+              a miss, an event and a retirement on every   retired is ignored.
+              access to its set.
+RR5  serious  A hit can be reported before its line's      The interface states that data accesses to   ``review`` (modelled line data),
+              FILL has arrived, and the home agent reads   a way are ordered behind records accepted    ``backpressure``
+              old data.                                    on ``bm_req``; ``fill_ready`` returns only
+                                                           after acceptance there.
+==== ======== ============================================ ============================================ ======================================

@@ -1,0 +1,378 @@
+Sabugal-TAG specification
+=========================
+
+Sabugal-TAG keeps the tags of one quarter of an HBM3E stack's memory-side
+cache. The processor has four stacks and sixteen such blocks. Each block has
+eight identical slices, one per pseudo-channel, and one top. A slice reads a
+set's 256-bit tag block from HBM, corrects it, decides hit or victim, and
+writes it back. The top steers lookups from two home-agent ports to the
+slices, merges their responses, arbitrates fills, refetches and write-backs
+onto one backing-memory port, and exposes RAS state over AHB-Lite.
+
+Ports, encodings, registers and the outcome of requests that meet are given in
+the interface note (doc/interface.rst). This note gives the design behind
+them, its sizes and its budgets.
+
+The kit is ASAP7. Timing is signed off at the slow corner (SS, 0.63 V, 100 C)
+with 5% on-chip variation, and hold at SS and FF.
+
+Levels and clocks
+-----------------
+
+========= ============== =========================== ============ ===========
+level     module         instances                   planned cells sign-off
+========= ============== =========================== ============ ===========
+partition ``tag_slice``  ``u_slice0`` .. ``u_slice7`` 24,000 each  ``tag_slice``
+top       ``sabugal_tag``                            14,000 own   ``sabugal_tag``
+========= ============== =========================== ============ ===========
+
+The slice is hardened once and placed eight times, all in orientation R0.
+
+======== ======= =============================== ===============================
+clock    port    period                          reaches
+======== ======= =============================== ===============================
+core     ``clk``  1.0 ns (func), 10 ns (shift)   slices and the top's core logic
+fabric   ``hclk`` 2.0 ns (func), 10 ns (shift)   AHB-Lite side of the top
+======== ======= =============================== ===============================
+
+``clk`` is the HBM3E command clock at 8 Gb/s, halved. ``hclk`` is the fabric
+clock and is asynchronous to ``clk``. The modes are ``func`` and ``shift``; in
+``shift`` the scan enable is 1 and both clocks run at 100 MHz.
+
+Resets. ``rst_n`` and ``hresetn`` are asserted asynchronously and released
+through a two-flop synchronizer in the top, one per domain. These are the only
+flops with an asynchronous reset, because the kit's scan flops have none.
+Every other control register is reset synchronously from the synchronized
+reset, and datapath registers carry no reset. The slices receive the
+synchronized core reset at their ``rst_n`` pin. What a reset of one domain
+alone does is stated in the interface note, section Reset.
+
+Slice
+-----
+
+Pipeline
+~~~~~~~~
+
+A lookup passes these stages. Registers at the slice's pins are marked as
+boundary registers, so every path that leaves a partition starts or ends at
+a flop next to its pin.
+
+===== ========================================================================
+stage work
+===== ========================================================================
+Q0    ``req_*`` boundary register
+Q1    same-set check against the in-flight table, free-entry pick, entry valid
+      bit and set written, way-disable map read (word ``region[10:3]``)
+Q2    map bits written into the entry, ORed with every matching retirement
+      still queued; ``tag_rd_*`` boundary register
+T0    ``tag_rsp_*`` boundary register (256 bits and id)
+T1    eight SEC-DED decoders, entry read by id
+T2    eight tag compares, retired mask (entry bits, retirement queue,
+      retirement being registered), uncorrectable ways excluded, hit select,
+      invalid-first then tree pseudo-LRU victim, status
+T3    new tag, state and tree bits, eight encoders, retirement registered,
+      response, record and write-back fields
+T4    ``tag_wr_*``, ``tag_wr_release``, ``rsp_*`` and ``fill_*`` boundary
+      registers; the entry keeps only its compact results
+===== ========================================================================
+
+The units are ``slice_req_in`` (Q0), ``inflight_table`` (the entries, the
+same-set check and the wake-up), ``tag_issue`` (read arbitration: replays,
+woken lookups, new lookups, scrub and initialization reads), ``tag_decode``
+(eight ``secded_dec32``), ``tag_decide`` (``plru_tree8``, masks, victim),
+``tag_update`` (eight ``secded_enc32``), ``retire_queue``, ``way_map`` (with
+the wrapper ``sram_256x64``), ``scrub_walker`` with ``scrub_state`` (wrapper
+``sram_256x128``), ``slice_out`` and ``slice_cfg``.
+
+In-flight table
+~~~~~~~~~~~~~~~
+
+Each lookup, scrub read and initialization read holds one entry from Q1 until
+it is released. The entry holds the request (tag, set, port, id, write flag),
+the way-disable bits of its region, its state, and after T3 its compact
+results (hit, way, status, victim tag and which records are still to send).
+The 256-bit block is never stored, because the tag write is never refused.
+
+An entry is released when its tag write or release pulse has left the slice,
+its response has been accepted, and every record has been accepted on
+``bm_req``. The tag read id is the entry number.
+
+Same-set rule. A lookup to a set that has a live entry waits for the youngest
+older entry of that set, and is issued when that entry is released. The
+youngest entry of each set carries a tail bit. At Q1 a new entry looks for a
+live tail entry of its set, waits on it if found, and takes over the tail bit.
+The entry's valid bit and set are written at Q1, so a lookup one cycle behind
+sees it. A lookup whose tail entry is released in the same cycle does not wait.
+Scrub and initialization reads follow the same rule.
+
+This gives one outstanding read per set, and a lookup that waits reads the
+block written by the one before it. It also orders records of one line: a line
+maps to one set, so the lookup that fills a line waits until the one that
+wrote the line back has had its WRITEBACK accepted. Records of different sets
+can therefore leave in the order their lookups were decided.
+
+Decision
+~~~~~~~~
+
+The decision at T2 is given in the interface note, section Lookups. These
+points are design choices behind it.
+
+- A hit in a good way stands even when another way is uncorrectable. A line
+  is held in one way at most, so the failing way cannot hold the requested
+  line if a good way does. Forcing a miss there would refetch stale data from
+  DDR over a dirty line.
+- An uncorrectable way that is already retired is ignored. A way with a
+  permanent fault therefore stops raising events and retirements once it is
+  retired, and lookups to its set hit in the other ways.
+- The failing or retired way is written back empty, carrying its tree bit, so
+  no later eviction can send a WRITEBACK built from corrupted bits.
+- A lookup that finds its line in a retired way misses. A dirty line there is
+  written back from that way ahead of the REFETCH.
+
+Retirement and replay
+~~~~~~~~~~~~~~~~~~~~~
+
+A retirement is registered at T3 as a region and a way mask in the retirement
+queue (8 regions, merging ways of one region). The map SRAM has one port and
+no bit mask, so each queue entry performs a read-modify-write of its map word,
+taking the port ahead of Q1, and leaves the queue only once its write has
+landed. Until then every map read at Q2 ORs in the matching queue entries.
+
+In the registering cycle every live entry of the region, including the one at
+Q2, ORs the mask into its stored map bits, so the bits that T2 reads from the
+entry are complete and T2 needs no look into the queue. An entry of the region
+whose read is in flight, or whose data is in T0 to T2 in that cycle, is
+marked for replay. Its return is discarded with a release pulse and its read
+is issued again ahead of new lookups. We chose the replay over a bypass from
+T3 into T2 because the bypass would put a region compare and the mask into
+the victim logic, the longest path of the slice. A lookup deciding in the
+cycle after a retirement is registered, or later, therefore treats the way as
+retired. Initialization reads are never discarded, since they write zeros
+whatever they read.
+
+When the queue is full the retirement is dropped and counted, an event of
+kind 2 is raised, and the lookup still misses. The way is then retired by the
+next lookup or scrub read that finds it failing.
+
+Scrub and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scrub walker reads one set at most every ``SCRUB_INTERVAL`` cycles (64
+at reset) in a cycle with no other read to issue and no lookup waiting at the
+input, with at most two scrub reads in flight. Under saturated lookups the
+walker therefore waits, which keeps the lookup rate and delays the scrub. A scrub read takes an entry, so the
+same-set rule covers a lookup and a scrub of one set. Corrected ways are
+written back repaired and counted in the scrub state SRAM, 2-bit saturating
+counts per region and way (word ``region[10:3]``, 16 bits a region). When a
+new pass first reaches a region, its counts are halved. A block with nothing
+to repair ends in a release pulse. A full pass covers 1,048,576 sets, which
+takes 67 ms at the default interval.
+
+After ``rst_n`` both SRAMs are cleared (256 cycles) and the slice accepts no
+lookup until software has run an initialization over the set range in use.
+Initialization reads every set of the range and writes the all-zero block. The
+read is only there to keep the controller's write-slot rule: every write has a
+reservation. At about 0.6 sets a cycle (the in-flight limit below), a full
+slice takes 1.8 ms. The HBM contents are random at power-up (31 of 64 random
+words are uncorrectable under the (32,26) code), and after an ``rst_n`` in
+mid-traffic the tags may name lines whose FILLs were lost, so lookups before
+initialization would retire good ways and hit lines that were never fetched.
+
+Events
+~~~~~~
+
+Each slice sends at most one event a cycle. Kinds raised together are held as
+pending bits and sent in priority order. The top collects the events of all
+slices as pending bits in the core domain, with the first uncorrectable event's
+slice, set and way, and moves them to the ``hclk`` domain with a four-phase
+request and acknowledge handshake. The data is held stable while the request
+crosses, so it is a qualified crossing behind the request's synchronizer.
+The acknowledge has no reset and falls when the request falls, so an
+``hresetn`` alone neither repeats nor loses a word, and a word raised during
+that reset is delivered after it. An ``rst_n`` drops the request, and a word
+in flight may then be lost with the rest of the core side's state.
+
+Top
+---
+
+==================== ==========================================================
+unit                 work
+==================== ==========================================================
+``ha_ingress``       per port: boundary register, slice decode on
+                     ``addr[2:0]``, round-robin between the ports at each slice
+``ha_egress``        per port: round-robin over the slices whose responses
+                     carry that port, two register stages
+``bm_arbiter``       round-robin over the slices, keeping each slice's order;
+                     ``fill_ready`` is returned after ``bm_req`` accepts
+``ahb_regs``         AHB-Lite slave and the top registers
+``ras_cause``        cause register, mask, error log, ``ras_irq``
+``cfg_bridge``       slice register accesses from ``hclk`` to ``clk`` and back
+``event_sync``       slice events to the ``hclk`` domain
+``reset_sync``       reset synchronizers
+``sync_2ff``         two-flop synchronizer wrapper
+``clock_gate``       clock gate wrapper (ICGx1)
+``req_arbiter``      per slice: the turn between the two ports and the
+                     register stage towards the slice
+``skid_buffer``      two-entry register stage with a registered ready
+``rr_arbiter``       round-robin arbiter
+==================== ==========================================================
+
+A lookup takes two cycles from a home-agent pin to the slice's pins: the port
+boundary register and the per-slice stage. Each slice's responses pass one
+buffer shared by both ports, so its ``rsp_ready`` comes from a flop. Eleven
+clock gates cover registers that load rarely: the backing-memory holding
+register of each slice, the error log, and the bridge's hold registers.
+
+The request and response registers sit in the north band over the slice
+columns, so that only short horizontal buses cross the band. The tag ports of
+the top connect straight to the slices' tag pins. Slice ``s`` is placed in
+column ``s mod 4`` counted from the west and in row ``s div 4``, row 0 south.
+
+Clock-domain crossings are the configuration bridge, the event transfer and
+the reset synchronizers. Each handshake signal crosses through ``sync_2ff``.
+The bridge uses toggles, and each side holds its toggle cleared while either
+domain is in reset. The core side reports that it is up 16 ``clk`` cycles
+after its reset ends, and the fabric side starts no access until 8 ``hclk``
+cycles after its own reset ends, so a toggle never crosses from a side that
+is still settling. An access that the core side never answers ends with ERROR
+after 60 waiting cycles.
+Each crossing path is bounded by a maximum delay of one ``clk`` period, with
+the hold check removed, because the data is held stable for at least two
+cycles of the receiving clock before it is sampled.
+
+Sizes
+-----
+
+In-flight depth. An entry lives from Q1 until its release. A lookup is issued
+in the cycle after Q1, the HBM returns it 60 cycles later, and T0 to T4 take
+five more cycles. A hit is released when its response is accepted, about 67
+cycles after Q1, and a miss when its FILL has been accepted on ``bm_req``,
+about two cycles later. With 80% hits the mean is about 68 cycles, so
+
+.. math::
+
+   \text{lookups per cycle} = \frac{\text{IFT\_DEPTH}}{68}
+
+Half a lookup a cycle needs 34 entries, and scrub reads at the default
+interval hold about one more. The plan set 36 as the least depth and 48 as
+the most. ``IFT_DEPTH`` is set at the first synthesis within that range, to
+come nearest 24,000 cells while keeping the throughput target.
+
+Throughput bounds. The two home-agent ports carry at most two lookups a cycle.
+The backing-memory port carries one request a cycle, and each miss needs one
+request plus one per dirty victim, so the block is bound by
+``misses x (1 + dirty share) <= 1`` request a cycle.
+
+Hit latency. The tag data arrives at the south pins in cycle 0, is in the T0
+register in cycle 1, leaves the slice's T4 register in cycle 5 and passes two
+top stages, so a hit response leaves the north pins in cycle 7 against the
+limit of 9.
+
+Floorplan
+---------
+
+=================== ============================================================
+item                plan
+=================== ============================================================
+slice outline       about 120 x 89 um
+slice SRAMs         256x128 (16.72 x 84 um) at the east edge, R0, pins west;
+                    256x64 (16.72 x 42 um) at the north-west corner, MY, pins
+                    east; both flush with the core edge, blockages over rows
+                    under 14 um beside them
+die                 about 540 x 218 um (2.48:1): west band 20 um, north band
+                    24 um, channels 12 um, south and east margins 4 um
+slice placement     two rows of four, all R0
+slice pins          tag pins south on M5 in way order, all others north on M5
+top pins            tag pins south below each column, M5 for row 0 and M7 for
+                    row 1; home agents and backing memory north; AHB-Lite,
+                    interrupt, clocks, resets and scan west
+routing             slices M1 to M6; top to M7
+power               slice M1/M2 rails, M5 and M6 straps, pins on M6; top adds
+                    M7, M8 and M9
+=================== ============================================================
+
+Slice outline. At an average of about 0.17 um2 a cell (a third of them scan
+flops), 24,000 cells take about 4,100 um2, or 8,200 um2 of core at 50%
+utilization. The two SRAMs take 2,106 um2 more, with their keep-outs about
+2,400 um2. That gives 10,600 um2, or 120 x 89 um, and the height leaves 5 um
+above the 84 um SRAM for the north pins. The first placement replaces these
+estimates with the measured cell area.
+
+Pin counts. A slice has 569 tag pins on its 120 um south edge. At the M5
+pitch of 0.048 um they need 27 um, so they can sit on every second track and
+keep the way order. Each column of the top has 1,138 tag pins under it, 569 on
+M5 for row 0 and 569 on M7 (pitch 0.064 um, 36 um) for row 1. The north edge
+carries 199 pins and the west edge 170.
+
+Row 1's tag buses run south over row 0 on M7 for about 105 um without
+buffers, so the top has no logic on the tag ports and the slice registers
+them at its pins.
+
+Budgets
+-------
+
+=================== ============================================================
+budget              value and split
+=================== ============================================================
+setup               SS, 5% OCV, 30 ps uncertainty on ``clk`` (60 ps on
+                    ``hclk``); every path registered at each slice and band
+                    boundary
+hold                SS and FF, 10 ps uncertainty; SRAM inputs need about 50 ps
+port budgets        HBM tag 350 ps, home agent 450 ps, backing memory 550 ps,
+                    AHB-Lite and ``ras_irq`` 1.0 ns
+insertion delay     at most 600 ps to every flop and SRAM, skew 100 ps
+hit latency         7 cycles against 9
+throughput          0.5 lookups a cycle a slice, 500 lookups per microsecond
+utilization         slice standard cells over core minus macros: 50% base,
+                    54% final, at the routed database
+SLVT                at most 35% of cells at each level
+static IR at TT     1.0% in the slice and 2.0% in the top (3% together), with
+                    4 mW per 256x64 and 6 mW per 256x128
+=================== ============================================================
+
+Insertion delay. The HBM controllers and the mesh stop share single-cycle
+paths with this block and balance to 600 ps. We give the top's trunk from the
+``clk`` pin to the eight slice clock pins at most 220 ps, matched for all
+eight, and the slice's own tree at most 280 ps. That is 500 ps, 525 ps after
+the 5% late derate, and about 550 ps with the port's driving cell (25 ps),
+which leaves 50 ps. The top's own flops are balanced to the slices' leaves.
+These figures are measured at SS with the sign-off constraints by our
+flat-timing script, since each level's sign-off counts only its own
+registers.
+
+IR drop. The two levels' drops add, so the 3% limit is shared as 1% for the
+slice grid and 2% for the top grid.
+
+Revisions
+---------
+
+The base revision is frozen at RTL freeze and stays buildable by ``make``. In
+the base, the scrub walker only counts correctable errors.
+
+The final revision adds predictive retirement. When a way's count in a region
+passes a programmable threshold (register 12, 1 to 3) within one scrub pass,
+the walker first retires the way (map write and replay marking, so nothing
+allocates there again) and then visits the region's 512 sets, writing back
+that way's dirty lines and invalidating them. Counts still halve at each pass.
+The final revision adds about 8% slice logic and no ports. It is the base RTL
+plus a patch in eco/, built by the same flow into the base's outline, pins
+and partition placement with the same clock targets.
+
+Verification
+------------
+
+- A Python reference model (model/) gives the decision of one lookup and the
+  behaviour of a slice and of the cause register. It generates the directed
+  decision cases that the testbench replays.
+- Two Murphi models (``make model``) check the ordering and replay rules: one
+  of the messages at two colliding lookups, one of the slice pipeline cycle by
+  cycle.
+- The self-checking testbench drives both home-agent ports, models the eight
+  HBM tag interfaces and the backing memory, and checks every response and
+  record against its own reference functions. Its workload run measures
+  ``slice_lookups_per_us`` and ``hit_latency_cycles``.
+- The ``signoff`` command checks each level (bench on RTL and netlists,
+  coverage, mutants, equivalence, crossings, timing, layout, DRC and LVS).
+  Our own scripts cover a scan shift simulation through every chain, a short
+  four-state simulation in which no control output is unknown after reset,
+  flat timing across the hierarchy, and the floorplan and scan targets.

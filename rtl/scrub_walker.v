@@ -1,0 +1,87 @@
+// Scrub walker: paces background tag reads over every set and files their counts.
+module scrub_walker (
+  input             clk,
+  input             rst_n,
+
+  input             enable,
+  input      [15:0] interval,          // at least 1
+
+  output reg        request_valid,
+  output     [1:0]  request_kind,
+  output reg [19:0] scrub_set,
+  input             take,
+  output reg        pass_done,
+
+  input             decided,
+  input      [19:0] decided_set,
+  input      [7:0]  decided_corrected,
+
+  output            update_valid,
+  output     [10:0] update_region,
+  output            update_halve,
+  output     [7:0]  update_increment,
+  input             update_done,
+
+  input      [1:0]  retire_threshold,
+  input      [10:0] count_region,
+  input      [15:0] count_value,
+  output            retire_valid,
+  output     [10:0] retire_region,
+  output     [7:0]  retire_mask,
+  input             retire_ack
+);
+
+  localparam KIND_SCRUB = 2'd1;
+  localparam LIMIT      = 2'd2;        // scrub reads in flight, sized to the count queue
+
+  // PACING
+  reg  [15:0] countdown;
+  reg  [1:0]  outstanding;
+  wire [15:0] countdown_next;
+  wire [1:0]  outstanding_next;
+  wire        finished;
+  wire        needs_update;
+  wire [19:0] following_set;
+
+  assign countdown_next = (!enable || take) ? interval - 16'd1 :
+                          (countdown != 16'd0) ? countdown - 16'd1 :
+                          countdown;
+
+  assign following_set = scrub_set + 20'd1;
+  assign needs_update = (decided_set[8:0] == 9'd0) | (|decided_corrected);
+  assign finished = decided & ~needs_update;
+  assign outstanding_next = outstanding + {1'b0, take} - {1'b0, finished} - {1'b0, update_done};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      countdown <= 16'd0;
+      outstanding <= 2'd0;
+      request_valid <= 1'b0;
+      scrub_set <= 20'd0;
+      pass_done <= 1'b0;
+    end
+    else begin
+      countdown <= countdown_next;
+      outstanding <= outstanding_next;
+      request_valid <= enable & (countdown_next == 16'd0) & (outstanding_next < LIMIT);
+      pass_done <= take & (scrub_set == 20'hFFFFF);
+      if (take)
+        scrub_set <= following_set;
+    end
+  end
+
+  assign request_kind = KIND_SCRUB;
+
+  // COUNTS
+  // The first set of a region halves the region's counts before adding.
+  assign update_valid = decided & needs_update;
+  assign update_region = decided_set[19:9];
+  assign update_halve = (decided_set[8:0] == 9'd0);
+  assign update_increment = decided_corrected;
+
+  // The base revision retires nothing on counts.
+  assign retire_valid = 1'b0;
+  assign retire_region = 11'd0;
+  assign retire_mask = 8'd0;
+
+endmodule
