@@ -1,0 +1,32 @@
+# VERIFICATION AND CI TARGETS
+
+SIGNOFF ?= signoff
+ci_out = build/ci
+
+.PHONY: ci ci-function ci-early model model-test vectors
+
+# Function checks of both levels, side by side, each in its own folder.
+ci-function:
+	mkdir -p $(ci_out)
+	$(SIGNOFF) run signoff/tag_slice.toml --only lock,design,bench,mutants --out $(ci_out)/tag_slice_function > $(ci_out)/tag_slice_function.txt 2>&1 & slice=$$!; \
+	$(SIGNOFF) run signoff/sabugal_tag.toml --only lock,design,bench,mutants --out $(ci_out)/sabugal_tag_function > $(ci_out)/sabugal_tag_function.txt 2>&1 & top=$$!; \
+	wait $$slice; slice_status=$$?; wait $$top; top_status=$$?; \
+	cat $(ci_out)/tag_slice_function.txt $(ci_out)/sabugal_tag_function.txt; \
+	test $$slice_status -eq 0 -a $$top_status -eq 0
+
+# Constraints of each level before routing: the placed slice, the synthesized top.
+ci-early: ci-flow synth-sabugal_tag
+	$(SIGNOFF) run signoff/tag_slice.toml --early $(call results,tag_slice)/3_3_place_gp.odb --out $(ci_out)/tag_slice_early
+	$(SIGNOFF) run signoff/sabugal_tag.toml --early $(call results,sabugal_tag)/1_2_yosys.v --out $(ci_out)/sabugal_tag_early
+
+ci: ci-function ci-early check-floorplan-ci model-test
+
+vectors:
+	python3 model/gen_vectors.py
+
+model-test:
+	python3 model/test_model.py
+
+# Murphi models, outside CI.
+model:
+	sh model/run_models.sh
