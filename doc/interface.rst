@@ -293,8 +293,10 @@ The slice reads the set's tag block, decodes the eight ways and decides.
   hold the line, the lowest-numbered one is used.
 - If no way takes part as a victim, the status is NO_WAY, nothing is
   allocated, no FILL or REFETCH is sent and an event of kind 3 is raised. A
-  dirty copy of the line in a retired way is still written back. The home
-  agent then serves the access uncached.
+  dirty copy of the line in a retired way is still written back, and the
+  NO_WAY response is then sent only after that WRITEBACK has been accepted on
+  ``bm_req``, so the home agent's uncached access reads the written-back data.
+  The home agent then serves the access uncached.
 - The access updates the tree so that it points away from the hit or victim
   way. The block is written back with every corrected way repaired, and with
   the new tree bits, whenever anything changed. Otherwise the slice pulses
@@ -338,17 +340,25 @@ lookup of its region               cycle after the retirement is registered,
                                    return in cycle c-3, or a REGION_WAYS
                                    write) discards the first return of every
                                    lookup or scrub read of the region that was
-                                   on ``tag_rd`` by cycle c and returns in
-                                   cycle c-2 or later. That read is issued
-                                   again, and the discarded return ends in a
-                                   release. Initialization reads are never
-                                   discarded.
+                                   presented on ``tag_rd`` (accepted or not)
+                                   by cycle c and returns in cycle c-2 or
+                                   later. That read is issued again, and the
+                                   discarded return ends in a release. A
+                                   dropped retirement discards nothing.
+                                   Initialization reads are never discarded.
 a WRITEBACK and a FILL of one line The WRITEBACK is accepted on ``bm_req``
                                    first. A line maps to one set, and the
                                    lookup that fills it waits for the one that
                                    wrote it back.
 a FILL and a later hit on the line The FILL is accepted on ``bm_req`` before
                                    the hit response is sent.
+a NO_WAY response and its          The WRITEBACK is accepted on ``bm_req``
+retired-way WRITEBACK              before the response is sent. The slice's
+                                   younger responses wait behind it.
+two retirements of one region      The second merges into the queued entry,
+                                   even while that entry's map write is under
+                                   way (the write is then repeated), and is
+                                   never dropped.
 two slices' records at ``bm_req``  Taken in turn. Order between slices is free.
 two slices' responses at one port  Taken in turn. Order between slices is free;
                                    one slice's responses keep their order.

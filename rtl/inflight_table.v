@@ -64,6 +64,7 @@ module inflight_table #(
   output     [DEPTH-1:0]    entry_wb_victim,
   output     [DEPTH-1:0]    entry_fill,
   output     [DEPTH-1:0]    entry_refetch,
+  output     [DEPTH-1:0]    entry_records_due,
   output reg [5:0]          live_count
 );
 
@@ -353,5 +354,6 @@ module inflight_table #(
   assign entry_wb_victim = wb_victim;
   assign entry_fill = fill;
   assign entry_refetch = refetch;
+  assign entry_records_due = records_due;
 
 endmodule

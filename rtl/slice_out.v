@@ -25,6 +25,7 @@ module slice_out #(
   input  [DEPTH*23-1:0]  entry_victim_tag,
   input  [DEPTH*20-1:0]  entry_set,
   input  [DEPTH*3-1:0]   entry_retired_way,
+  input  [DEPTH-1:0]     entry_records_due,
 
   output reg             rsp_valid,
   input                  rsp_ready,
@@ -52,15 +53,20 @@ module slice_out #(
   localparam OP_FILL      = 2'd0;
   localparam OP_REFETCH   = 2'd1;
   localparam OP_WRITEBACK = 2'd2;
+  localparam NO_WAY       = 2'd3;
 
   // RESPONSES
   wire [5:0]       response_head;
   wire             response_waiting;
   wire             response_load;
   wire [DEPTH-1:0] response_select;
-  wire [DEPTH*15-1:0] response_packed;
-  wire [14:0]      response_fields;
+  wire [DEPTH*16-1:0] response_packed;
+  wire [15:0]      response_fields;
+  wire             response_held;
+  wire             response_parks;
+  wire             response_unparks;
   reg  [5:0]       response_entry;
+  reg              response_parked;    // loaded, not yet valid
 
   index_fifo #(
     .DEPTH (DEPTH)
@@ -78,13 +84,14 @@ module slice_out #(
   generate
     for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_response
       assign response_select[entry] = (response_head == entry);
-      assign response_packed[15*entry +: 15] = {entry_port[entry], entry_id[8*entry +: 8], entry_hit[entry],
+      assign response_packed[16*entry +: 16] = {entry_records_due[entry] & (entry_status[2*entry +: 2] == NO_WAY),
+                                                entry_port[entry], entry_id[8*entry +: 8], entry_hit[entry],
                                                 entry_way[3*entry +: 3], entry_status[2*entry +: 2]};
     end
   endgenerate
 
   onehot_mux #(
-    .WIDTH (15),
+    .WIDTH (16),
     .COUNT (DEPTH)
   ) u_response_fields (
     .select (response_select),
@@ -92,13 +99,28 @@ module slice_out #(
     .result (response_fields)
   );
 
-  assign response_load = response_waiting & (~rsp_valid | rsp_ready);
+  // A NO_WAY response with a write-back from a retired way is parked, with
+  // rsp_valid low, until that WRITEBACK is accepted on bm_req, because the
+  // home agent then serves the access uncached. Parking keeps the entry
+  // multiplexer off the rsp_ready path.
+  assign response_held = response_fields[15];
+  assign response_parks = response_held & ~(record_done & (record_done_index == response_head));
+  assign response_unparks = response_parked & record_done & (record_done_index == response_entry);
+  assign response_load = response_waiting & ~response_parked & (~rsp_valid | rsp_ready);
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       rsp_valid <= 1'b0;
-    else if (response_load)
+      response_parked <= 1'b0;
+    end
+    else if (response_load) begin
+      rsp_valid <= ~response_parks;
+      response_parked <= response_parks;
+    end
+    else if (response_unparks) begin
       rsp_valid <= 1'b1;
+      response_parked <= 1'b0;
+    end
     else if (rsp_ready)
       rsp_valid <= 1'b0;
   end

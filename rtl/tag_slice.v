@@ -232,6 +232,7 @@ module tag_slice #(
   wire [DEPTH-1:0]    entry_wb_victim;
   wire [DEPTH-1:0]    entry_fill;
   wire [DEPTH-1:0]    entry_refetch;
+  wire [DEPTH-1:0]    entry_records_due;
   wire [DEPTH-1:0]    issue_grant;
   wire                t0_valid;
   wire [5:0]          t0_id;
@@ -300,6 +301,7 @@ module tag_slice #(
     .entry_wb_victim     (entry_wb_victim),
     .entry_fill          (entry_fill),
     .entry_refetch       (entry_refetch),
+    .entry_records_due   (entry_records_due),
     .live_count          (live_count)
   );
 
@@ -563,6 +565,7 @@ module tag_slice #(
     .entry_victim_tag    (entry_victim_tag),
     .entry_set           (entry_set),
     .entry_retired_way   (entry_retired_way),
+    .entry_records_due   (entry_records_due),
     .rsp_valid           (rsp_valid),
     .rsp_ready           (rsp_ready),
     .rsp_port            (rsp_port),

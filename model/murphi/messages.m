@@ -16,7 +16,7 @@ const
   VERSIONS: 4;                       -- at most three writes in a run
 
   -- false: a NO_WAY response may leave before the lookup's WRITEBACK is accepted
-  NO_WAY_RESPONSE_WAITS: false;
+  NO_WAY_RESPONSE_WAITS: true;
 
 type
   lookup_id: 0..LOOKUPS-1;
