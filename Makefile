@@ -1,0 +1,86 @@
+FLOW_HOME ?= /opt/orfs/flow
+REVISION ?= base
+
+# Eight threads, fixed, so that runs repeat.
+NUM_CORES := 8
+
+# The platform's list plus DFFHQx4, which has no scan twin. It must be given
+# on make's command line, since the platform sets the variable itself.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+LEVELS := tag_slice sabugal_tag
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=$(REVISION) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+results = build/$(1)/results/asap7/$(1)/$(REVISION)
+summary = build/$(1)/reports/asap7/$(1)/$(REVISION)/$(2)_summary.rpt
+views = build/tag_slice/views/$(REVISION)
+
+.PHONY: all synth place views check-floorplan ci-flow
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS))
+
+all: place
+
+synth: $(addprefix synth-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+# SLICE
+
+synth-tag_slice:
+	$(call orfs,tag_slice) synth
+	$(MAKE) --no-print-directory $(call summary,tag_slice,1_synth)
+
+place-tag_slice: synth-tag_slice
+	$(call orfs,tag_slice) place
+	$(MAKE) --no-print-directory $(call summary,tag_slice,3_place)
+
+views: place-tag_slice
+	$(MAKE) --no-print-directory $(views)/tag_slice.lef
+
+# One session a corner, since a view written with several corners loaded
+# takes the slow clock-to-output at every corner.
+$(views)/tag_slice.lef: $(call results,tag_slice)/3_place.odb flow/tag_slice/views.tcl constraints/tag_slice.sdc
+	for corner in slow typical fast; do \
+		$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/flow/tag_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(CURDIR)/$(views) ABSTRACT_SOURCE=3_place || exit 1; \
+	done
+
+# TOP
+# Synthesis needs no slice view, since tag_slice stays a black box.
+
+synth-sabugal_tag:
+	$(call orfs,sabugal_tag) $(CURDIR)/$(call results,sabugal_tag)/1_2_yosys.v
+
+place-sabugal_tag: synth-sabugal_tag views
+	$(call orfs,sabugal_tag) place
+	$(MAKE) --no-print-directory $(call summary,sabugal_tag,3_place)
+
+# REPORTS
+# Cells, threshold voltages and utilization; after placement also the setup
+# and hold slack and the worst paths.
+
+define stage_report
+$(call summary,$(1),$(2)): $(call results,$(1))/$(2).odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_stage.tcl RUN_LOG_NAME_STEM=$(2)_report REPORT_STAGE=$(2)
+endef
+$(eval $(call stage_report,tag_slice,1_synth))
+$(eval $(call stage_report,tag_slice,3_place))
+$(eval $(call stage_report,sabugal_tag,3_place))
+
+# CHECKS
+
+check-floorplan:
+	for level in $(LEVELS); do \
+		$(call orfs,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan || exit 1; \
+	done
+
+# The slice through global placement, held to its constraints, supplies and
+# floorplan targets.
+ci-flow:
+	$(call orfs,tag_slice) synth
+	$(call orfs,tag_slice) $(CURDIR)/$(call results,tag_slice)/3_3_place_gp.odb
+	$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow CHECK_STAGE=3_3_place_gp
+	$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=3_3_place_gp

@@ -1,0 +1,2 @@
+set ::sdc_mode func
+source constraints/tag_slice.sdc

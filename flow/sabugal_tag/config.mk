@@ -1,0 +1,75 @@
+export DESIGN_NAME = sabugal_tag
+export PLATFORM = asap7
+
+PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_LIB = $(PROJECT)/flow/lib
+export BLOCK_DIR = $(PROJECT)/flow/sabugal_tag
+
+# SOURCES
+# The file list is the one that sign-off reads. The slices are hardened, so
+# synthesis keeps tag_slice as a black box and the later stages read its
+# abstract and its timing views. Synthesis still needs the SRAM cells, which
+# the slice RTL names, to elaborate the hierarchy before the black box cuts
+# it off.
+DESIGN_JSON = $(PROJECT)/designs/sabugal_tag.json
+export VERILOG_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+export SYNTH_BLACKBOXES = tag_slice
+export SDC_FILE = $(PROJECT)/constraints/sabugal_tag.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+SLICE_VIEWS = $(PROJECT)/build/tag_slice/views/$(FLOW_VARIANT)
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/tag_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# CORNERS
+
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tag_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tag_slice_fast.lib
+
+# SYNTHESIS
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# FLOORPLAN
+# Die 656.1 x 260.28 um (2.52:1). Across: west band 19.968 um, four columns
+# of 149.04 um slices with 12 um channels, east margin 3.972 um. Up: south
+# margin 4.05 um, two rows of 110.16 um slices with an 11.88 um channel,
+# north band 24.03 um. The core keeps 2.16 um off every die edge, as in the
+# slice.
+export DIE_AREA = 0 0 656.1 260.28
+export CORE_AREA = 2.16 2.16 653.94 258.12
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO = 1 1
+export TAPCELL_TCL = $(FLOW_LIB)/tapcell.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+
+export PLACE_DENSITY = 0.60
+
+# Global placement leaves some cells over the channels between the columns,
+# which have no rows, up to 75 um (half a slice) from the nearest row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {150 100}
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_LIB)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect_supplies.tcl
+
+# CLOCK TREE
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15

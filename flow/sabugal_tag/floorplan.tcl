@@ -1,0 +1,42 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SLICES
+# Slice s stands in column s mod 4 from the west and in row s div 4 from the
+# south, all R0, so every slice's tag pins face the south edge. Columns start
+# after the 20 um west band and rows after the 4 um south margin. The column
+# pitch is the slice width plus a channel of at most 12 um, rounded down to
+# the M5 pitch so that row 0's tag pins share tracks with the top's; the row
+# pitch is rounded down to the row height.
+set slice_master [[ord::get_db] findMaster tag_slice]
+set m5_pitch [expr {round(0.048 * $dbu)}]
+set row_height [expr {round(0.27 * $dbu)}]
+set channel [expr {round(12 * $dbu)}]
+set column_pitch [expr {($channel + [$slice_master getWidth]) / $m5_pitch * $m5_pitch}]
+set row_pitch [expr {($channel + [$slice_master getHeight]) / $row_height * $row_height}]
+set west [expr {round(20 * $dbu) / $m5_pitch * $m5_pitch}]
+set south [expr {round(4.05 * $dbu)}]
+
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $slice_master} {
+        continue
+    }
+    regexp {(\d+)\D*$} [$inst getName] -> slice
+    $inst setOrient R0
+    $inst setLocation [expr {$west + ($slice % 4) * $column_pitch}] [expr {$south + ($slice / 4) * $row_pitch}]
+    $inst setPlacementStatus LOCKED
+    puts "[$inst getName] at [$inst getLocation]"
+}
+
+# TAG NETS
+# The tag ports connect straight to the slices' tag pins. These nets are
+# kept free of buffers, so row 1's run over row 0 on M7 is a plain wire.
+foreach bterm [$block getBTerms] {
+    if {[string match {tag_*} [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+
+# PINS
+
+source $::env(BLOCK_DIR)/pins.tcl

@@ -1,0 +1,10 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M5 at 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+# The platform gives M8 and M9 no resistance, which stops drop analysis.
+# These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,37 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# CORNERS names a single corner. With several loaded, every view would carry
+# the slow corner's clock-to-output.
+set view_corner $::env(CORNERS)
+set stage $::env(ABSTRACT_SOURCE)
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# With writing_views set, the constraints leave out the input drivers and
+# wire loads, which the top times from its own cells and wires.
+set ::writing_views 1
+if {[string index $stage 0] >= 4} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(FLOW_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
+if {[string index $stage 0] >= 4} {
+    set_propagated_clock [all_clocks]
+}
+
+# The model holds the slice's own clock latency, not the source's.
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(VIEWS_DIR)
+write_timing_model -scene $view_corner -library_name tag_slice_$view_corner $::env(VIEWS_DIR)/tag_slice_$view_corner.lib
+if {$view_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/tag_slice.lef
+}

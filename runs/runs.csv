@@ -1,0 +1,11 @@
+run,date,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,utilization %,cells
+slice-synth-1,2026-12-20,80e205e,tag_slice,synthesis,-,-,-,-,-,5590,-,40713
+slice-place-1,2026-12-20,80e205e,tag_slice,detailed placement,74.7,0.0,-17.9,-,-,6081,44.5,39698
+slice-place-2,2026-12-20,80e205e,tag_slice,detailed placement,74.7,0.0,-17.9,-,-,6081,44.5,39698
+top-place-1,2026-12-20,80e205e,sabugal_tag,detailed placement,-103.9,-495.9,-0.5,-,-,1991,5.6,13350
+slice-place-3,2026-12-20,uncommitted,tag_slice,detailed placement,79.3,0.0,-17.8,-,-,6052,44.3,39253
+top-place-2,2026-12-20,uncommitted,sabugal_tag,detailed placement,-38.1,-59.2,-0.5,-,-,2002,5.6,13370
+ci-1,2026-12-20,1410baf,tag_slice,global placement,-,-,-,-,-,-,-,-
+slice-place-4,2026-12-20,1410baf,tag_slice,detailed placement,48.9,0.0,-17.8,-,-,6201,45.4,40766
+top-place-3,2026-12-20,1410baf,sabugal_tag,detailed placement,-25.1,-25.1,-0.4,-,-,1991,5.6,13369
+slice-cts-1,2026-12-20,1410baf,tag_slice,clock tree,19.6,0.0,14.6,-,-,6550,48.0,43138

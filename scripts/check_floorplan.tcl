@@ -1,0 +1,398 @@
+set design $::env(DESIGN_NAME)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place"}]
+set input [expr {[info exists ::env(CHECK_INPUT)] ? $::env(CHECK_INPUT) : "$::env(RESULTS_DIR)/$stage.odb"}]
+set legalized [expr {$stage ni {3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized}}]
+if {[file extension $input] eq ".def"} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+    read_def $input
+} else {
+    read_db $input
+}
+puts "check_floorplan: $design from $input"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc result {ok name detail} {
+    global failures
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Die edge that a pin touches.
+proc pin_edge {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box yMin] == [$die yMin]} { return [list south [[$box getTechLayer] getName]] }
+            if {[$box yMax] == [$die yMax]} { return [list north [[$box getTechLayer] getName]] }
+            if {[$box xMin] == [$die xMin]} { return [list west [[$box getTechLayer] getName]] }
+            if {[$box xMax] == [$die xMax]} { return [list east [[$box getTechLayer] getName]] }
+        }
+    }
+    return {none none}
+}
+
+# TARGETS
+
+switch $design {
+    tag_slice {
+        set outline {149 110}
+        set top_layer M6
+        set utilization_target 50.0
+    }
+    sabugal_tag {
+        set outline {656 260}
+        set top_layer M7
+        set utilization_target {}
+    }
+}
+set slvt_limit 35.0
+set short_row_limit 14.0
+
+# OUTLINE
+
+set width [um [$die dx]]
+set height [um [$die dy]]
+result [expr {abs($width - [lindex $outline 0]) < 0.03 * [lindex $outline 0] && abs($height - [lindex $outline 1]) < 0.03 * [lindex $outline 1]}] \
+    outline [format "die %.3f x %.3f um, planned about %s x %s" $width $height {*}$outline]
+
+# CELLS, UTILIZATION AND THRESHOLD VOLTAGE
+
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt 0
+set plain_flops {}
+set async_flops 0
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[string match {TAPCELL*} $name] || [string match {FILLER*} $name] || [string match {DECAP*} $name]} {
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match {*_SL} $name]} {
+        incr slvt
+    }
+    switch -glob $name {
+        SDFH* { lappend scan_flops $inst }
+        DFFASRHQN* { incr async_flops }
+        DFF* - DHL* - DLL* { lappend plain_flops [$inst getName] }
+    }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+if {$utilization_target ne ""} {
+    result [expr {$utilization <= $utilization_target}] utilization \
+        [format "%.1f%% placed (%.0f um2 of cells over %.0f um2 of core less macros), %.0f%% allowed at the routed database" \
+            $utilization $cell_area [expr {$core_area - $macro_area}] $utilization_target]
+} else {
+    puts [format "NOTE utilization: %.1f%% placed, no target at this level" $utilization]
+}
+set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
+result [expr {$slvt_share <= $slvt_limit}] slvt [format "%.1f%% of %d cells, limit %.0f%%" $slvt_share $cells $slvt_limit]
+
+# SCAN
+# Every flop but the reset synchronizers is a scan flop with its enable
+# reaching scan_en and its scan input connected.
+
+result [expr {[llength $scan_flops] > 0 && ![llength $plain_flops]}] scan_flops \
+    "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4], $async_flops with asynchronous reset"
+
+proc driving_port {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+set loose_enables 0
+set loose_inputs 0
+foreach inst $scan_flops {
+    if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        incr loose_enables
+    }
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+        incr loose_inputs
+    }
+}
+result [expr {!$loose_enables && !$loose_inputs}] scan_connections \
+    "$loose_enables scan enables not reaching scan_en, $loose_inputs scan inputs unconnected"
+
+# MACROS
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+proc macro_line {inst} {
+    set box [$inst getBBox]
+    return [format "%s %s %s at (%.3f, %.3f)-(%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+foreach inst $macros {
+    set status [$inst getPlacementStatus]
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    result [expr {$inside && $status in {FIRM LOCKED COVER}}] macro_legal "[macro_line $inst], $status"
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set first [[lindex $macros $i] getBBox]
+        set second [[lindex $macros $j] getBBox]
+        if {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+            result 0 macro_overlap "[macro_line [lindex $macros $i]] overlaps [macro_line [lindex $macros $j]]"
+        }
+    }
+}
+
+# Edge of the macro that its signal pins sit on.
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMin] == [$box xMin]} { incr west }
+        if {[$pin xMax] == [$box xMax]} { incr east }
+    }
+    return [expr {$west && !$east ? "west" : $east && !$west ? "east" : "mixed"}]
+}
+
+if {$design eq "tag_slice"} {
+    # 256x128 on the east edge, pins west; 256x64 in the north-west corner,
+    # mirrored, pins east; both flush with the core edge.
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set side [pin_side $inst]
+        switch [[$inst getMaster] getName] {
+            fakeram_256x128 {
+                set ok [expr {[$inst getOrient] eq "R0" && $side eq "west" && [$box xMax] == [$core xMax]}]
+                result $ok sram_256x128 "[macro_line $inst], pins $side, wanted R0 with pins west, flush with the east core edge"
+            }
+            fakeram_256x64 {
+                set ok [expr {[$inst getOrient] eq "MY" && $side eq "east" && [$box xMin] == [$core xMin] && [$box yMax] == [$core yMax]}]
+                result $ok sram_256x64 "[macro_line $inst], pins $side, wanted MY with pins east, flush with the north-west core corner"
+            }
+        }
+    }
+    result [expr {[llength $macros] == 2}] sram_count "[llength $macros] SRAMs"
+} else {
+    # Slice s in column s mod 4 from the west and row s div 4 from the south,
+    # all R0, with channels of at most 12 um.
+    set columns {}
+    set rows {}
+    set column_slices {}
+    set row_slices {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne "tag_slice" || ![regexp {(\d+)\D*$} [$inst getName] -> slice]} {
+            result 0 slice_name "[macro_line $inst] is not a numbered tag_slice"
+            continue
+        }
+        set box [$inst getBBox]
+        dict set columns [expr {$slice % 4}] [list [$box xMin] [$box xMax]]
+        dict set rows [expr {$slice / 4}] [list [$box yMin] [$box yMax]]
+        dict lappend column_slices [expr {$slice % 4}] [$box xMin]
+        dict lappend row_slices [expr {$slice / 4}] [$box yMin]
+        result [expr {[$inst getOrient] eq "R0"}] slice_orientation [macro_line $inst]
+    }
+    result [expr {[llength $macros] == 8}] slice_count "[llength $macros] slices"
+    foreach {name groups} [list column $column_slices row $row_slices] {
+        dict for {index starts} $groups {
+            result [expr {[llength [lsort -unique $starts]] == 1}] slice_${name}_aligned "$name $index starts at [lmap value $starts {um $value}] um"
+        }
+    }
+    foreach {name spans} [list column $columns row $rows] {
+        for {set index 1} {$index < [dict size $spans]} {incr index} {
+            set channel [um [expr {[lindex [dict get $spans $index] 0] - [lindex [dict get $spans [expr {$index - 1}]] 1]}]]
+            result [expr {$channel > 0 && $channel <= 12.0}] ${name}_channel [format "%.3f um between %ss %d and %d" $channel $name [expr {$index - 1}] $index]
+        }
+    }
+}
+
+# KEEP-OUTS
+# No standard cell inside a macro's halo, and no row shorter than 14 um
+# beside a macro unless a blockage covers it.
+
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set intruders 0
+foreach inst [expr {$legalized ? [$block getInsts] : {}}] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keepout [$macro getBBox]
+        if {[$box xMax] > [$keepout xMin] - $halo_x && [$box xMin] < [$keepout xMax] + $halo_x &&
+            [$box yMax] > [$keepout yMin] - $halo_y && [$box yMin] < [$keepout yMax] + $halo_y} {
+            incr intruders
+        }
+    }
+}
+if {$legalized} {
+    result [expr {$intruders == 0}] keepout "$intruders cells inside a macro halo of $::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um"
+} else {
+    puts "NOTE keepout: cells not yet legalized at $stage, only the rows are checked"
+}
+
+proc covered {box} {
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set cover [$blockage getBBox]
+        if {[$cover xMin] <= [$box xMin] && [$cover xMax] >= [$box xMax] && [$cover yMin] <= [$box yMin] && [$cover yMax] >= [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+set short_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box dx]] >= $short_row_limit || [covered $box]} {
+        continue
+    }
+    foreach macro $macros {
+        set keepout [$macro getBBox]
+        if {[$box yMax] > [$keepout yMin] - $halo_y && [$box yMin] < [$keepout yMax] + $halo_y} {
+            incr short_rows
+            break
+        }
+    }
+}
+result [expr {$short_rows == 0}] short_rows "$short_rows unblocked rows under $short_row_limit um beside a macro"
+
+# PINS
+
+proc bus_width {bus} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string first "$bus\[" [$bterm getName]] == 0} {
+            lappend bits [$bterm getName]
+        }
+    }
+    return $bits
+}
+
+set wrong {}
+set counts [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    lassign [pin_edge $bterm] edge layer
+    if {$design eq "tag_slice"} {
+        set want [expr {[string match {tag_*} $name] ? {south M5} : {north M5}}]
+    } elseif {[string match {tag_*} $name]} {
+        # Packed vectors carry the slice index as their outer dimension.
+        regexp {^([a-z_]+)(?:\[(\d+)\])?$} $name -> bus bit
+        set width [llength [bus_width $bus]]
+        set slice [expr {$bit eq "" ? 0 : $bit / ($width / 8)}]
+        set want [list south [expr {$slice < 4 ? "M5" : "M7"}]]
+    } elseif {[regexp {^(ha[0-9]|bm)_} $name]} {
+        set want [list north *]
+    } else {
+        set want [list west *]
+    }
+    dict incr counts "[lindex $want 0] $layer"
+    if {$edge ne [lindex $want 0] || ![string match [lindex $want 1] $layer]} {
+        lappend wrong "$name on $edge $layer"
+    }
+}
+result [expr {![llength $wrong]}] pin_sides "[llength $wrong] pins off their edge or layer [lrange $wrong 0 5], placed: $counts"
+
+# ROUTING LAYERS
+
+set tech [ord::get_db_tech]
+set limit [[$tech findLayer $top_layer] getRoutingLevel]
+result [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] routing_layer "flow routes to $::env(MAX_ROUTING_LAYER), level limit $top_layer"
+set high_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $limit} {
+                incr high_pins
+            }
+        }
+    }
+}
+result [expr {$high_pins == 0}] pin_layers "$high_pins signal pin shapes above $top_layer"
+if {$design eq "tag_slice"} {
+    set supply_layers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    dict set supply_layers [[$box getTechLayer] getName] 1
+                }
+            }
+        }
+    }
+    result [expr {[dict keys $supply_layers] eq "M6"}] supply_pins "supply pins on [dict keys $supply_layers]"
+}
+
+# PLACEMENT
+
+if {$legalized && [file extension $input] ne ".def"} {
+    set violations [check_placement]
+    if {$violations eq ""} {
+        set violations 0
+    }
+    result [expr {$violations == 0}] placement "$violations placement violations"
+}
+
+if {$failures} {
+    puts "check_floorplan: $design FAIL ($failures)"
+    exit 1
+}
+puts "check_floorplan: $design PASS"
