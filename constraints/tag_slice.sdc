@@ -62,7 +62,7 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # uncertainty.
 set tag_inputs [get_ports {tag_rd_ready tag_rsp_*}]
 set tag_outputs [get_ports {tag_rd_valid tag_rd_set* tag_rd_id* tag_wr_*}]
-set north_inputs [get_ports {req_valid req_write req_tag* req_set* req_port req_id* rsp_ready fill_ready cfg_valid cfg_write cfg_addr* cfg_wdata* rst_n scan_en scan_in*}]
+set north_inputs [get_ports {req_valid req_write req_tag* req_set* req_port req_id* rsp_ready fill_ready cfg_valid cfg_write cfg_addr* cfg_wdata* scan_en scan_in*}]
 set north_outputs [get_ports {req_ready rsp_valid rsp_port rsp_id* rsp_hit rsp_way* rsp_status* fill_valid fill_op* fill_tag* fill_set* fill_way* cfg_rvalid cfg_rdata* evt_* scan_out*}]
 
 set_load 18 $tag_outputs
@@ -77,6 +77,8 @@ if {![info exists ::writing_views]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $tag_inputs
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $north_inputs
+    set_load 18 [get_ports rst_n]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports rst_n]
 }
 
 set outside [at_mean_arrival clk]
@@ -85,6 +87,14 @@ set_input_delay {*}$outside -max 365 $tag_inputs
 set_input_delay {*}$outside -min 0 $tag_inputs
 set_output_delay {*}$outside -max 365 $tag_outputs
 set_output_delay {*}$outside -min 0 $tag_outputs
+
+# RESET
+# rst_n is asserted asynchronously into the slice's reset synchronizer. Its
+# input delay of 0 only gives it a launching clock, and it is bounded to one
+# clk period with no hold check, like the top's resets.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 set_input_delay {*}$outside -max 200 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs

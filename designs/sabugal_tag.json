@@ -23,9 +23,9 @@
     "rtl/slice_events.v",
     "rtl/slice_out.v",
     "rtl/slice_cfg.v",
+    "rtl/reset_sync.v",
     "rtl/tag_slice.v",
     "rtl/sync_2ff.v",
-    "rtl/reset_sync.v",
     "rtl/clock_gate.v",
     "rtl/skid_buffer.v",
     "rtl/rr_arbiter.v",
@@ -76,7 +76,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=stress",
+      "+test=backpressure",
+      "+test=plru",
+      "+test=vectors",
+      "+test=errors",
+      "+test=review",
+      "+test=ras",
+      "+test=resets",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

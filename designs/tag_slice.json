@@ -23,6 +23,7 @@
     "rtl/slice_events.v",
     "rtl/slice_out.v",
     "rtl/slice_cfg.v",
+    "rtl/reset_sync.v",
     "rtl/tag_slice.v"
   ],
   "inc": [],
@@ -36,13 +37,12 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "sabugal_tag_tb",
     "files": [
       "rtl/sync_2ff.v",
-      "rtl/reset_sync.v",
       "rtl/clock_gate.v",
       "rtl/skid_buffer.v",
       "rtl/rr_arbiter.v",
@@ -64,7 +64,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=stress",
+      "+test=backpressure",
+      "+test=plru",
+      "+test=vectors",
+      "+test=errors",
+      "+test=review",
+      "+test=ras",
+      "+test=resets",
+      "+test=registers"
     ],
     "instance": "dut.u_slice0"
   },

@@ -63,6 +63,18 @@ module tag_slice #(
   // Chains are stitched by the flow after placement.
   assign scan_out = 4'd0;
 
+  // RESET BOUNDARY
+  // The top's synchronized reset crosses several hundred microns to reach the
+  // slice, so the slice releases it through its own synchronizer. Assertion
+  // stays immediate, so the slice's outputs fall at the first edge of a reset.
+  wire reset_pin_n;
+
+  reset_sync u_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (reset_pin_n)
+  );
+
   // CONTROL AND REGISTERS
   wire        ready;
   wire        clear_active;
@@ -121,7 +133,7 @@ module tag_slice #(
 
   slice_cfg u_cfg (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_pin_n),
     .cfg_valid           (cfg_valid),
     .cfg_write           (cfg_write),
     .cfg_addr            (cfg_addr),
@@ -184,7 +196,7 @@ module tag_slice #(
 
   slice_req_in u_req (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_pin_n),
     .accepting          (ready),
     .req_valid          (req_valid),
     .req_ready          (req_ready),
@@ -247,7 +259,7 @@ module tag_slice #(
     .DEPTH (DEPTH)
   ) u_table (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_pin_n),
     .q1_valid            (q1_valid),
     .q1_kind             (q1_kind),
     .q1_set              (q1_set),
@@ -310,7 +322,7 @@ module tag_slice #(
     .DEPTH (DEPTH)
   ) u_issue (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_pin_n),
     .entry_pending  (entry_pending),
     .entry_requeued (entry_requeued),
     .entry_kind     (entry_kind),
@@ -339,7 +351,7 @@ module tag_slice #(
     .DEPTH (DEPTH)
   ) u_decode (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_pin_n),
     .tag_rsp_valid    (tag_rsp_valid),
     .tag_rsp_id       (tag_rsp_id),
     .tag_rsp_data     (tag_rsp_data),
@@ -369,7 +381,7 @@ module tag_slice #(
   // T2
   tag_decide u_decide (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_pin_n),
     .t1_valid         (t1_valid),
     .t1_index         (t1_index),
     .t1_kind          (t1_kind),
@@ -411,7 +423,7 @@ module tag_slice #(
   // T3 TAG WRITE
   tag_update u_update (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_pin_n),
     .t2_valid       (t2_valid),
     .t2_write_block (t2_write_block),
     .t2_set         (t2_set),
@@ -434,7 +446,7 @@ module tag_slice #(
 
   retire_queue u_queue (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_pin_n),
     .clear_active   (clear_active),
     .decide_valid   (t2_valid & t2_retire),
     .decide_region  (t2_set[19:9]),
@@ -459,7 +471,7 @@ module tag_slice #(
 
   way_map u_map (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_pin_n),
     .clear_active          (clear_active),
     .clear_address         (clear_address),
     .queue_write           (queue_write),
@@ -496,7 +508,7 @@ module tag_slice #(
 
   scrub_walker u_walker (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_pin_n),
     .enable            (scrub_enable),
     .interval          (scrub_interval),
     .request_valid     (scrub_valid),
@@ -523,7 +535,7 @@ module tag_slice #(
 
   scrub_state u_state (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_pin_n),
     .clear_active     (clear_active),
     .clear_address    (clear_address),
     .update_valid     (update_valid),
@@ -545,7 +557,7 @@ module tag_slice #(
     .DEPTH (DEPTH)
   ) u_out (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_pin_n),
     .t2_valid            (t2_valid),
     .t2_lookup           (t2_lookup),
     .t2_index            (t2_index),
@@ -589,7 +601,7 @@ module tag_slice #(
 
   slice_events u_events (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_pin_n),
     .raise     ({pass_done,
                  t2_valid & t2_corrected,
                  reg_valid,
