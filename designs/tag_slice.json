@@ -67,6 +67,7 @@
       "+test=workload",
       "+test=stress",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=plru",
       "+test=vectors",
       "+test=errors",
