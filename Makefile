@@ -84,3 +84,5 @@ ci-flow:
 	$(call orfs,tag_slice) $(CURDIR)/$(call results,tag_slice)/3_3_place_gp.odb
 	$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow CHECK_STAGE=3_3_place_gp
 	$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=3_3_place_gp
+
+include verify.mk

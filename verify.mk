@@ -1,11 +1,11 @@
-# VERIFICATION AND CI TARGETS
+# VERIFICATION, CI AND PICTURE TARGETS
 
 SIGNOFF ?= signoff
 ci_out = build/ci
 
-.PHONY: ci ci-function ci-early model model-test vectors
+.PHONY: ci ci-function ci-early model model-test vectors picture
 
-# Function checks of both levels, side by side, each in its own folder.
+# Function checks of both levels side by side, each in its own folder.
 ci-function:
 	mkdir -p $(ci_out)
 	$(SIGNOFF) run signoff/tag_slice.toml --only lock,design,bench,mutants --out $(ci_out)/tag_slice_function > $(ci_out)/tag_slice_function.txt 2>&1 & slice=$$!; \
@@ -14,12 +14,13 @@ ci-function:
 	cat $(ci_out)/tag_slice_function.txt $(ci_out)/sabugal_tag_function.txt; \
 	test $$slice_status -eq 0 -a $$top_status -eq 0
 
-# Constraints of each level before routing: the placed slice, the synthesized top.
+# Constraints of each level before routing: the slice placed globally, the
+# top as synthesized.
 ci-early: ci-flow synth-sabugal_tag
 	$(SIGNOFF) run signoff/tag_slice.toml --early $(call results,tag_slice)/3_3_place_gp.odb --out $(ci_out)/tag_slice_early
 	$(SIGNOFF) run signoff/sabugal_tag.toml --early $(call results,sabugal_tag)/1_2_yosys.v --out $(ci_out)/sabugal_tag_early
 
-ci: ci-function ci-early check-floorplan-ci model-test
+ci: model-test ci-function ci-early
 
 vectors:
 	python3 model/gen_vectors.py
@@ -27,6 +28,12 @@ vectors:
 model-test:
 	python3 model/test_model.py
 
-# Murphi models, outside CI.
+# Both Murphi models, outside CI.
 model:
-	sh model/run_models.sh
+	bash model/run_models.sh
+
+# Picture of the placed top for the README.
+picture:
+	ODB=$(call results,sabugal_tag)/3_place.odb BOXES=$(CURDIR)/build/sabugal_tag_placed.boxes \
+		openroad -no_init -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/render_layout.py build/sabugal_tag_placed.boxes doc/images/sabugal_tag_placed.png 1000

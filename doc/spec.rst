@@ -19,12 +19,16 @@ with 5% on-chip variation, and hold at SS and FF.
 Levels and clocks
 -----------------
 
-========= ============== =========================== ============ ===========
-level     module         instances                   planned cells sign-off
-========= ============== =========================== ============ ===========
-partition ``tag_slice``  ``u_slice0`` .. ``u_slice7`` 24,000 each  ``tag_slice``
-top       ``sabugal_tag``                            14,000 own   ``sabugal_tag``
-========= ============== =========================== ============ ===========
+========= =============== ============================ ============= ============= ===============
+level     module          instances                    planned cells synthesized   sign-off
+========= =============== ============================ ============= ============= ===============
+partition ``tag_slice``   ``u_slice0`` .. ``u_slice7`` 24,000 each   41,353 each   ``tag_slice``
+top       ``sabugal_tag``                              14,000 own    11,150 own    ``sabugal_tag``
+========= =============== ============================ ============= ============= ===============
+
+The slice came out 72% above the plan's estimate (see Sizes), so the outline
+was enlarged. The corrected estimate is 41,000 cells a slice at
+``IFT_DEPTH`` 40.
 
 The slice is hardened once and placed eight times, all in orientation R0.
 
@@ -40,11 +44,15 @@ clock and is asynchronous to ``clk``. The modes are ``func`` and ``shift``; in
 ``shift`` the scan enable is 1 and both clocks run at 100 MHz.
 
 Resets. ``rst_n`` and ``hresetn`` are asserted asynchronously and released
-through a two-flop synchronizer in the top, one per domain. These are the only
-flops with an asynchronous reset, because the kit's scan flops have none.
-Every other control register is reset synchronously from the synchronized
-reset, and datapath registers carry no reset. The slices receive the
-synchronized core reset at their ``rst_n`` pin. What a reset of one domain
+through a two-flop synchronizer in the top, one per domain. Each slice
+receives the synchronized core reset at its ``rst_n`` pin and releases it
+through a synchronizer of its own, because one flop in the top cannot reach
+eight slices and their 41,000 cells within one cycle. Assertion stays
+immediate, so every level's outputs fall at the first edge of a reset, and a
+slice leaves reset two cycles after the top's core logic. The synchronizers
+are the only flops with an asynchronous reset, because the kit's scan flops
+have none. Every other control register is reset synchronously, and datapath
+registers carry no reset. What a reset of one domain
 alone does is stated in the interface note, section Reset.
 
 Slice
@@ -255,8 +263,26 @@ about two cycles later. With 80% hits the mean is about 68 cycles, so
 
 Half a lookup a cycle needs 34 entries, and scrub reads at the default
 interval hold about one more. The plan set 36 as the least depth and 48 as
-the most. ``IFT_DEPTH`` is set at the first synthesis within that range, to
-come nearest 24,000 cells while keeping the throughput target.
+the most.
+
+=========== ================= ================================
+IFT_DEPTH   cells (synthesis) workload run, lookups per us
+=========== ================= ================================
+36          36,035            505.5
+40          38,559            559
+48          44,338            not run
+=========== ================= ================================
+
+The cell counts are from a Yosys mapping to the kit's RVT cells at SS, and
+the rates from the testbench's workload run against the 500 target. Each
+entry costs about 640 cells: 115 bits of state, a hold multiplexer in front
+of every flop (the kit has no enable flop), the same-set and region
+comparators, and its share of the read multiplexers. Depth 36 comes nearest
+24,000 cells but leaves 1% of margin on the throughput target, which the
+scrub reads and any change in the workload's mix would take. We set
+``IFT_DEPTH`` to 40. No depth in the range comes near 24,000 cells, so the
+planned size is corrected to 41,000 cells a slice (41,353 in the flow's
+synthesis with scan flops and the kit's dont-use list).
 
 Throughput bounds. The two home-agent ports carry at most two lookups a cycle.
 The backing-memory port carries one request a cycle, and each miss needs one
@@ -274,12 +300,12 @@ Floorplan
 =================== ============================================================
 item                plan
 =================== ============================================================
-slice outline       about 120 x 89 um
+slice outline       149.04 x 110.16 um (the plan's 120 x 89 um, enlarged)
 slice SRAMs         256x128 (16.72 x 84 um) at the east edge, R0, pins west;
                     256x64 (16.72 x 42 um) at the north-west corner, MY, pins
                     east; both flush with the core edge, blockages over rows
                     under 14 um beside them
-die                 about 540 x 218 um (2.48:1): west band 20 um, north band
+die                 656.1 x 260.28 um (2.52:1): west band 20 um, north band
                     24 um, channels 12 um, south and east margins 4 um
 slice placement     two rows of four, all R0
 slice pins          tag pins south on M5 in way order, all others north on M5
@@ -291,22 +317,40 @@ power               slice M1/M2 rails, M5 and M6 straps, pins on M6; top adds
                     M7, M8 and M9
 =================== ============================================================
 
-Slice outline. At an average of about 0.17 um2 a cell (a third of them scan
-flops), 24,000 cells take about 4,100 um2, or 8,200 um2 of core at 50%
-utilization. The two SRAMs take 2,106 um2 more, with their keep-outs about
-2,400 um2. That gives 10,600 um2, or 120 x 89 um, and the height leaves 5 um
-above the 84 um SRAM for the north pins. The first placement replaces these
-estimates with the measured cell area.
+Slice outline. The plan sized the slice for 24,000 cells at about 0.17 um2
+each, 8,200 um2 of core at 50% utilization plus 2,400 um2 for the SRAMs and
+their keep-outs, which gave 120 x 89 um. The first synthesis gave 41,353
+cells. With scan flops they take 6,120 um2, and the clock tree and repairs
+add about 12%, so 6,850 um2. At 50% that needs 13,700 um2 of core beside the
+SRAMs' 2,107 um2. The outline is 149.04 x 110.16 um, which keeps the plan's
+aspect and places at 45.4% utilization before the clock tree. The core keeps
+2.16 um (8 rows) from the pin edges and one site from the east and west
+edges. The 256x128 sits flush with the east and north core edges and the
+256x64 flush with the north-west corner.
 
-Pin counts. A slice has 569 tag pins on its 120 um south edge. At the M5
+Die. Across: a 19.968 um west band, four 149.04 um columns with 12 um
+channels and a 3.972 um east margin. Up: a 4.05 um south margin, two
+110.16 um rows with an 11.88 um channel and a 24.03 um north band. That is
+656.1 x 260.28 um, or 2.52:1.
+
+Pin counts. A slice has 569 tag pins on its 149 um south edge. At the M5
 pitch of 0.048 um they need 27 um, so they can sit on every second track and
 keep the way order. Each column of the top has 1,138 tag pins under it, 569 on
 M5 for row 0 and 569 on M7 (pitch 0.064 um, 36 um) for row 1. The north edge
 carries 199 pins and the west edge 170.
 
-Row 1's tag buses run south over row 0 on M7 for about 105 um without
+Row 1's tag buses run south over row 0 on M7 for about 125 um without
 buffers, so the top has no logic on the tag ports and the slice registers
 them at its pins.
+
+Slice port budgets. The top allows 350 ps outside its tag ports, and row 1's
+pins reach the top's south edge over unbuffered M7 (about 15 fF and 15 ps).
+Every slice uses one abstract, so all tag pins take the row 1 figure: 365 ps
+on each side, 15 fF of wire on inputs and 18 fF on outputs, with a BUFx2
+driver. The north pins face the top's band registers over about 120 um of M7
+(18 fF, 15 ps). The top keeps 200 ps on each side (clock-to-output 60 ps, a
+BUFx4 driver 40 ps, the wire 15 ps, setup 30 ps and margin), and the slice
+keeps 770 ps for its pin-to-register paths after uncertainty.
 
 Budgets
 -------

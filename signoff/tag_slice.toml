@@ -2,12 +2,89 @@ include = "signoff/tag_slice.limits.toml"
 design = "designs/tag_slice.json"
 
 [files]
-synth = "build/tag_slice/synth.v"
-odb = "build/tag_slice/final.odb"
-gds = "build/tag_slice/final.gds"
+synth = "build/tag_slice/results/asap7/tag_slice/base/1_2_yosys.v"
+odb = "build/tag_slice/results/asap7/tag_slice/base/6_final.odb"
+gds = "build/tag_slice/results/asap7/tag_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tag_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tag_slice_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# Slice budgets derived from the top's in the specification, section Floorplan.
+[[timing.port]]
+name = "tag_*"
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 15
+
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 18
+
+[[timing.port]]
+name = "rsp_*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 18
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 18
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 18
+
+[[timing.port]]
+name = "evt_*"
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 18
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 18
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 18
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the top's synchronized core reset, asserted asynchronously into the slice's own synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
