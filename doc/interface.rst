@@ -470,7 +470,7 @@ r   name               access fields
                               way ``w`` in bits ``2w+1:2w``
 12  RETIRE_THRESHOLD   RW     final revision: [1:0] count that retires a way,
                               0 off; base revision: reads 0
-13-15 reserved         RO     read 0
+13  reserved           RO     reads 0, as do 14 and 15
 === ================== ====== =================================================
 
 Initialization. A write of 1 to CTRL[1] while the slice is idle clears the

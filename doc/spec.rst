@@ -32,12 +32,12 @@ was enlarged. The corrected estimate is 41,000 cells a slice at
 
 The slice is hardened once and placed eight times, all in orientation R0.
 
-======== ======= =============================== ===============================
-clock    port    period                          reaches
-======== ======= =============================== ===============================
-core     ``clk``  1.0 ns (func), 10 ns (shift)   slices and the top's core logic
-fabric   ``hclk`` 2.0 ns (func), 10 ns (shift)   AHB-Lite side of the top
-======== ======= =============================== ===============================
+======== ======== =============================== ===============================
+clock    port     period                          reaches
+======== ======== =============================== ===============================
+core     ``clk``  1.0 ns (func), 10 ns (shift)    slices and the top's core logic
+fabric   ``hclk`` 2.0 ns (func), 10 ns (shift)    AHB-Lite side of the top
+======== ======== =============================== ===============================
 
 ``clk`` is the HBM3E command clock at 8 Gb/s, halved. ``hclk`` is the fabric
 clock and is asynchronous to ``clk``. The modes are ``func`` and ``shift``; in
