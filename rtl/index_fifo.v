@@ -48,9 +48,15 @@ module index_fifo #(
     end
   end
 
+  // The slot write is decoded per slot. A part-select at a variable offset
+  // comes out of Yosys as a shift of push_index as wide as slots, and the
+  // bench simulates that shift wrongly when it runs on the synthesized netlist.
+  integer slot;
+
   always @(posedge clk) begin
-    if (push)
-      slots[6*write_pointer +: 6] <= push_index;
+    for (slot = 0; slot < DEPTH; slot = slot + 1)
+      if (push && write_pointer == slot[5:0])
+        slots[6*slot +: 6] <= push_index;
     head_index <= head_next;
   end
 
