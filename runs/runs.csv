@@ -11,3 +11,4 @@ top-place-3,2026-12-20,1410baf,sabugal_tag,detailed placement,-25.1,-25.1,-0.4,-
 slice-cts-1,2026-12-20,1410baf,tag_slice,clock tree,19.6,0.0,14.6,-,-,6550,48.0,43138
 slice-place-5,2026-12-20,26ea233,tag_slice,detailed placement,63.6,0.0,-17.9,-,-,6179,45.2,40636
 top-place-4,2026-12-20,26ea233,sabugal_tag,detailed placement,6.6,0.0,-0.5,-,-,1984,5.6,13302
+mutants-1,2026-12-20,2bed0dc,both,mutant check,-,-,-,-,-,-,-,-
