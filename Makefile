@@ -10,7 +10,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 LEVELS := tag_slice sabugal_tag
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) FLOW_VARIANT=$(REVISION) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
