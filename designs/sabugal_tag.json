@@ -86,14 +86,16 @@
       "+test=review",
       "+test=ras",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sabugal_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "tag_slice"
   ],
   "platform": "asap7",
   "flow": {

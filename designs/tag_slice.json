@@ -74,7 +74,8 @@
       "+test=review",
       "+test=ras",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=corners"
     ],
     "instance": "dut.u_slice0"
   },

@@ -377,7 +377,8 @@ Reset
 
 ``rst_n`` alone. The slices and the top's core logic are idle and hold
 ``hax_req_ready``, ``hax_rsp_valid``, ``bm_req_valid``, ``tag_rd_valid``,
-``tag_wr_valid`` and ``tag_wr_release`` at 0. Lookups, records and events in
+``tag_wr_valid`` and ``tag_wr_release`` at 0 from the first rising edge of
+``clk`` after ``rst_n`` falls. Lookups, records and events in
 flight are lost. After reset the way-disable map and the scrub counts are
 cleared (256 cycles), and each slice accepts no lookup until software has
 initialized its tags (register INIT), since the tags in HBM may hold lines

@@ -252,6 +252,7 @@ module sabugal_tag_tb;
   int           reads_accepted [8];
   int           reads_ended [8];
   int           releases_seen [8];
+  int           last_write_edge [8];
   int           outstanding_set [int];  // set key to id of its read in flight
   logic [255:0] hbm_memory [int];
   int           garbage_seed = 7;
@@ -1220,6 +1221,7 @@ module sabugal_tag_tb;
       foreach (owed[slice][i])
         if (position < 0 && tag_reads[slice][owed[slice][i]].set == 20'(set))
           position = i;
+      last_write_edge[slice] = int'(edge_count);
       if (position < 0) begin
         fail($sformatf("slice %0d tag write of set %h without a returned read of that set", slice, set));
       end else begin
@@ -1323,7 +1325,9 @@ module sabugal_tag_tb;
       core_reset_edges++;
       core_release_edges = 0;
       read_waiting = '0;
-      if (checks_on && core_reset_edges >= 3)
+      // Outputs fall at the first edge of a reset, so the values sampled at
+      // the second edge must already be 0.
+      if (checks_on && core_reset_edges >= 2)
         check_reset_outputs();
       tag_rsp_valid <= '0;
       tag_rd_ready <= '0;
@@ -2248,14 +2252,61 @@ module sabugal_tag_tb;
 
   // ERRORS AND RETIREMENT
 
+  // Failing returns in many regions close together. The returns come in the
+  // order set by stride, spacing cycles apart, and every lookup must miss
+  // around its failing way whether or not its retirement was dropped.
+  task automatic retirement_burst(input int slice, input int first_region, input int count, input int stride,
+                                  input int spacing, output int drops);
+    int           ids [$];
+    int           id;
+    int           drops_before;
+    int           not_retired;
+    int           return_cycle;
+    logic [255:0] block;
+    logic [31:0]  data;
+
+    slice_read(slice, RETIRE_DROP_COUNT, data);
+    drops_before = int'(data[15:0]);
+    retirements_uncertain = 1'b1;
+    return_cycle = int'(edge_count) + 200;
+    for (int i = 0; i < count; i++) begin
+      block = make_block(distinct_tags(), 8'hFF, 8'b0000_0100, 7'(random32()));
+      preload(slice, (first_region + i) * 512, block);
+      inject_once[set_key(slice, (first_region + i) * 512)] = way_flips(2, VALID_BIT, 12);
+      hold_until[set_key(slice, (first_region + i) * 512)] = return_cycle + spacing * ((i * stride) % count);
+      id = send_lookup(i % 2, slice, (first_region + i) * 512, 23'(random32()), 1'b1);
+      ids.push_back(id);
+      if (i % 2 == 1)
+        @(posedge clk);
+    end
+    wait_idle(1500);
+    retirements_uncertain = 1'b0;
+    for (int i = 0; i < count; i++)
+      if (outcomes[i % 2][ids[i]].way == 3'd2 || outcomes[i % 2][ids[i]].status != 2'(STATUS_UNCORRECTABLE))
+        fail("a lookup that found a failing way did not miss around it with status UNCORRECTABLE");
+    slice_read(slice, RETIRE_DROP_COUNT, data);
+    drops = int'(data[15:0]) - drops_before;
+    not_retired = 0;
+    for (int i = 0; i < count; i++) begin
+      slice_write(slice, REGION_SELECT, 32'(first_region + i));
+      slice_read(slice, REGION_WAYS, data);
+      if (data[7:0] != 8'h04 && data[7:0] != 8'h00)
+        fail($sformatf("slice %0d region %0d: REGION_WAYS reads %h after a retirement of way 2", slice, first_region + i, data[7:0]));
+      if (data[7:0] == 8'h00)
+        not_retired++;
+      resolve_retirement(slice, first_region + i, data[7:0]);
+    end
+    $display("slice %0d retirement burst: %0d of %0d retirements dropped", slice, drops, count);
+    if (drops != not_retired)
+      fail($sformatf("slice %0d: RETIRE_DROP_COUNT rose by %0d but %0d regions kept way 2", slice, drops, not_retired));
+  endtask
+
   task automatic test_errors();
     int           id;
     int           ids [$];
     int           slice;
     int           set;
-    int           drops_before;
     int           drops;
-    int           not_retired;
     int           uncorrectable_before;
     logic [255:0] block;
     logic [31:0]  data;
@@ -2358,41 +2409,7 @@ module sabugal_tag_tb;
     ids.delete();
 
     // a full retirement queue: 24 regions fail in 24 cycles
-    drops_before = 0;
-    slice_read(slice, RETIRE_DROP_COUNT, data);
-    drops_before = int'(data[15:0]);
-    retirements_uncertain = 1'b1;
-    return_cycle = int'(edge_count) + 200;
-    for (int i = 0; i < 24; i++) begin
-      block = make_block(distinct_tags(), 8'hFF, 8'b0000_0100, 7'(random32()));
-      preload(slice, (40 + i) * 512, block);
-      inject_once[set_key(slice, (40 + i) * 512)] = way_flips(2, VALID_BIT, 12);
-      hold_until[set_key(slice, (40 + i) * 512)] = return_cycle + i;
-      id = send_lookup(i % 2, slice, (40 + i) * 512, 23'(random32()), 1'b1);
-      ids.push_back(id);
-      if (i % 2 == 1)
-        @(posedge clk);
-    end
-    wait_idle(1500);
-    retirements_uncertain = 1'b0;
-    for (int i = 0; i < 24; i++)
-      if (outcomes[i % 2][ids[i]].way == 3'd2 || outcomes[i % 2][ids[i]].status != 2'(STATUS_UNCORRECTABLE))
-        fail("a lookup that found a failing way did not miss around it with status UNCORRECTABLE");
-    slice_read(slice, RETIRE_DROP_COUNT, data);
-    drops = int'(data[15:0]) - drops_before;
-    not_retired = 0;
-    for (int i = 0; i < 24; i++) begin
-      slice_write(slice, REGION_SELECT, 32'(40 + i));
-      slice_read(slice, REGION_WAYS, data);
-      if (data[7:0] != 8'h04 && data[7:0] != 8'h00)
-        fail($sformatf("region %0d: REGION_WAYS reads %h after a retirement of way 2", 40 + i, data[7:0]));
-      if (data[7:0] == 8'h00)
-        not_retired++;
-      resolve_retirement(slice, 40 + i, data[7:0]);
-    end
-    $display("full retirement queue: %0d of 24 retirements dropped", drops);
-    if (drops != not_retired)
-      fail($sformatf("RETIRE_DROP_COUNT rose by %0d but %0d regions kept way 2", drops, not_retired));
+    retirement_burst(slice, 40, 24, 1, 1, drops);
     if (drops == 0)
       fail("24 retirements in 24 cycles filled no retirement queue of 8 regions");
 
@@ -3372,6 +3389,251 @@ module sabugal_tag_tb;
     check_counts(8'hFF);
   endtask
 
+  // CORNER CASES
+
+  // The walker at an interval of 1 keeps two reads in flight, so the count
+  // updates of neighbouring sets arrive back to back.
+  task automatic scrub_counts_every_slice();
+    logic [31:0] data;
+    logic [7:0]  behind;
+    for (int s = 0; s < 8; s++)
+      for (int set_index = 0; set_index < 64; set_index++) begin
+        logic [255:0] block;
+        block = full_block(30);
+        preload(s, set_index, block);
+        hbm_memory[set_key(s, set_index)] = block ^ way_flips(3, set_index % 26, -1) ^ ((set_index == 10) ? way_flips(5, 2, -1) : '0);
+      end
+    for (int s = 0; s < 8; s++) begin
+      slice_write(s, SCRUB_INTERVAL, 32'd1);
+      slice_write(s, CTRL, 32'h1);
+      scrub_slice[s] = 1'b1;
+      expect_slice_register(s, CTRL, 32'hFFFF_FFFF, 32'h1);
+    end
+    behind = 8'hFF;
+    for (int tries = 0; tries < 40 && behind != 0; tries++) begin
+      wait_cycles(150);
+      for (int s = 0; s < 8; s++)
+        if (behind[s]) begin
+          slice_read(s, SCRUB_SET, data);
+          if (data[19:0] >= 20'd90)
+            behind[s] = 1'b0;
+        end
+    end
+    if (behind != 0)
+      fail($sformatf("the walkers of slices %b stopped short of set 90 at an interval of 1", behind));
+    for (int s = 0; s < 8; s++) begin
+      slice_write(s, CTRL, 32'h0);
+      scrub_slice[s] = 1'b0;
+    end
+    wait_idle(1000);
+    for (int s = 0; s < 8; s++) begin
+      slice_write(s, REGION_SELECT, 32'h0);
+      expect_slice_register(s, REGION_COUNTS, 32'hFFFF_FFFF, 32'h0000_04C0);
+    end
+    check_counts(8'hFF);
+  endtask
+
+  task automatic clear_events();
+    clear_cause(7'h7F);
+    reg_write(REG_ERRLOG, 32'h8000_0000);
+  endtask
+
+  task automatic expect_log(input int slice, input int set, input int way, input string name);
+    expect_register(REG_ERRLOG, 32'hC707_0000, {2'b10, 3'd0, 3'(slice), 5'd0, 3'(way), 16'd0}, {name, ": ERRLOG"});
+    expect_register(REG_ERRLOG_SET, 32'hFFFF_FFFF, 32'(set), {name, ": ERRLOG_SET"});
+  endtask
+
+  // Each kind that a slice can raise on its own, one at a time.
+  task automatic events_of_slice(input int slice);
+    logic [255:0] block;
+    logic [31:0]  data;
+    int           id;
+    int           set;
+    int           way;
+    int           first;
+    int           stall_end;
+    string        name;
+
+    // kind 4 from a register write
+    clear_events();
+    retire_region(slice, 61, 8'h02);
+    wait_hclk(40);
+    expect_cause(7'h10, $sformatf("slice %0d REGION_WAYS write", slice));
+    clear_cause(7'h7F);
+
+    // kind 5
+    way = (slice + 5) % 8;
+    block = make_block(distinct_tags(), 8'hFF, 8'h00, 7'(random32()));
+    directed_lookup(slice % 2, slice, 63 * 512 + 4, block, way_flips(way, 9, -1), tag_of(block, way), 1'b0, id);
+    expect_outcome(slice % 2, id, 1'b1, way, STATUS_CORRECTED);
+    wait_outcome(slice % 2, id);
+    wait_hclk(40);
+    expect_cause(7'h20, $sformatf("slice %0d corrected way", slice));
+    clear_cause(7'h7F);
+
+    // kinds 0 and 4, with the failing way in the log
+    way = (3 * slice + 1) % 8;
+    set = 60 * 512 + 8 + slice;
+    block = make_block(distinct_tags(), 8'hFF, 8'h00, 7'(random32()));
+    directed_lookup(1 - slice % 2, slice, set, block, way_flips(way, 3, 14), tag_of(block, (way + 1) % 8), 1'b0, id);
+    expect_outcome(1 - slice % 2, id, 1'b1, (way + 1) % 8, STATUS_OK);
+    wait_outcome(1 - slice % 2, id);
+    wait_hclk(40);
+    name = $sformatf("slice %0d uncorrectable way %0d", slice, way);
+    expect_cause(7'h11, name);
+    expect_log(slice, set, way, name);
+    expect_region_ways(slice, 60, 8'(1 << way));
+    clear_events();
+
+    // kind 3 alone: a dirty copy in a retired way is written back while the
+    // backing memory stalls, and the NO_WAY response waits for it
+    retire_region(slice, 62, 8'hFF);
+    wait_hclk(40);
+    clear_cause(7'h7F);
+    block = make_block(distinct_tags(), 8'hFF, 8'hFF, 7'(random32()));
+    way = 7 - slice;
+    bm_stall_from = int'(edge_count);
+    bm_stall_to = int'(edge_count) + 200;
+    stall_end = bm_stall_to;
+    directed_lookup(slice % 2, slice, 62 * 512 + 5, block, '0, tag_of(block, way), 1'b1, id);
+    expect_outcome(slice % 2, id, 1'b0, 0, STATUS_NO_WAY);
+    wait_outcome(slice % 2, id);
+    if (int'(outcomes[slice % 2][id].response_cycle) <= stall_end)
+      fail($sformatf("slice %0d: the NO_WAY response left before its WRITEBACK was accepted", slice));
+    wait_idle(500);
+    wait_hclk(40);
+    expect_cause(7'h08, $sformatf("slice %0d no way", slice));
+    clear_cause(7'h7F);
+
+    // kinds 1 and 4 from the walker
+    slice_read(slice, SCRUB_SET, data);
+    first = int'(data[19:0]);
+    way = (slice + 2) % 8;
+    set = first + 3;
+    hbm_memory[set_key(slice, set)] = hbm_block(slice, set) ^ way_flips(way, 2, 20);
+    slice_write(slice, SCRUB_INTERVAL, 32'd2);
+    scrub_slice[slice] = 1'b1;
+    slice_write(slice, CTRL, 32'h1);
+    for (int tries = 0; tries < 20; tries++) begin
+      slice_read(slice, SCRUB_SET, data);
+      if (int'(data[19:0]) > first + 6)
+        break;
+    end
+    slice_write(slice, CTRL, 32'h0);
+    scrub_slice[slice] = 1'b0;
+    wait_idle(500);
+    wait_hclk(40);
+    name = $sformatf("slice %0d scrub uncorrectable way %0d", slice, way);
+    expect_cause(7'h12, name);
+    expect_log(slice, set, way, name);
+    clear_events();
+  endtask
+
+  // A REGION_WAYS write overtakes lookups of its region whose reads are held
+  // in the controller, while reads of another region keep returning.
+  task automatic retirement_over_reads(input int slice, input int region);
+    logic [255:0] block;
+    int           ids [$];
+    int           id;
+    int           return_cycle;
+    block = make_block(distinct_tags(), 8'b1101_1111, 8'h00, 7'(random32()));
+    return_cycle = int'(edge_count) + 400;
+    for (int i = 0; i < 8; i++) begin
+      preload(slice, region * 512 + i, block);
+      hold_until[set_key(slice, region * 512 + i)] = return_cycle + 3 * i;
+      ids.push_back(send_lookup(i % 2, slice, region * 512 + i, 23'(random32()), 1'b0));
+    end
+    for (int set_index = 0; set_index < 64; set_index++)
+      preload(slice, (region + 1) * 512 + set_index, full_block(30));
+    fork
+      traffic(0, 8'(1 << slice), (region + 1) * 512, 64, 500, 50, 30, 2, 1'b1);
+      traffic(1, 8'(1 << slice), (region + 1) * 512, 64, 500, 50, 30, 2, 1'b1);
+      begin
+        wait_cycles(100);
+        retire_region(slice, region, 8'h20);
+      end
+    join
+    wait_idle(2000);
+    for (int i = 0; i < 8; i++) begin
+      hold_until.delete(set_key(slice, region * 512 + i));
+      if (outcomes[i % 2][ids[i]].way == 3'd5)
+        fail($sformatf("slice %0d: a lookup held across the retirement of way 5 allocated way 5", slice));
+    end
+    expect_region_ways(slice, region, 8'h20);
+  endtask
+
+  // A REGION_WAYS write to the region being initialized. The initialization
+  // reads are not read again, so every set ends in exactly one zero write.
+  task automatic retirement_during_initialization(input int slice);
+    int region;
+    region = 0;
+    fork
+      initialize(8'(1 << slice), 0, 2047, 8'h00);
+      begin
+        int reads_before;
+        reads_before = reads_accepted[slice];
+        while (!init_active[slice] || reads_accepted[slice] < reads_before + 40)
+          @(posedge clk);
+        region = last_read_set[slice] >> 9;
+        retire_region(slice, region, 8'h10);
+      end
+    join
+    expect_region_ways(slice, region, retired_of(slice, region));
+    if (!retired_of(slice, region)[4])
+      fail($sformatf("slice %0d: way 4 of region %0d is not retired after its REGION_WAYS write", slice, region));
+  endtask
+
+  // A reset whose first edge meets a tag write must not let the write out.
+  // The reset is swept over the cycles around the write.
+  task automatic reset_at_tag_write(input logic [7:0] slices);
+    int id;
+    int lag;
+    int hold;
+    int first;
+    first = 0;
+    while (!slices[first])
+      first++;
+    hold = int'(edge_count) + 100;
+    for (int s = 0; s < 8; s++)
+      if (slices[s]) begin
+        hold_until[set_key(s, 1)] = hold;
+        id = send_lookup(s % 2, s, 1, 23'(random32()), 1'b1);
+      end
+    wait_idle(500);
+    lag = last_write_edge[first] - hold;
+    for (int offset = -2; offset <= 2; offset++) begin
+      hold = int'(edge_count) + 100;
+      for (int s = 0; s < 8; s++)
+        if (slices[s]) begin
+          hold_until[set_key(s, 2)] = hold;
+          id = send_lookup(s % 2, s, 2, 23'(random32()), 1'b1);
+        end
+      while (int'(edge_count) < hold + lag + offset - 2)
+        @(posedge clk);
+      core_reset(4);
+      wait_core_out_of_reset();
+      initialize(slices, 0, 15, 8'h00);
+    end
+  endtask
+
+  task automatic test_corners();
+    int drops;
+
+    power_on();
+    initialize(8'hFF, 0, 255, 8'h00);
+    scrub_counts_every_slice();
+    clear_events();
+    for (int s = 0; s < 8; s++)
+      events_of_slice(s);
+    retirement_over_reads(0, 20);
+    retirement_over_reads(5, 20);
+    retirement_burst(0, 100, 24, 1, 1, drops);
+    retirement_burst(0, 130, 16, 5, 2, drops);
+    retirement_burst(0, 150, 12, 7, 4, drops);
+    retirement_during_initialization(0);
+    reset_at_tag_write(8'b0100_0001);
+  endtask
+
   // MAIN SEQUENCE
 
   initial begin
@@ -3387,6 +3649,7 @@ module sabugal_tag_tb;
       "ras": test_ras();
       "resets": test_resets();
       "registers": test_registers();
+      "corners": test_corners();
       default: begin
         $display("ERROR: unknown test %s", test_name);
         $display("BENCH FAIL");
