@@ -16,8 +16,8 @@ top's standard cells in grey, signal pins in red.
 
 ## Targets and results
 
-Figures are from commit `dea4d4d` unless marked: the testbench runs of
-`signoff run --only design,bench` on the top, and the placement runs
+Figures are from commit `a01fc42` (RTL as of `2bed0dc`): the testbench runs of
+`signoff run --only design,bench,coverage,mutants` on both levels, and the placement runs
 `slice-place-5` and `top-place-4` in [runs/](runs/runs.csv). Placement
 figures are at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock
 gates, 5% OCV and uncertainty, before the clock tree and with estimated
@@ -28,9 +28,9 @@ estimates.
 |---|---|---|---|
 | lookup rate, two saturated slices (`bench_slice_lookups_per_us`) | at least 500 | 559 | met in the bench |
 | hit latency, tag arrival to north pins (`bench_hit_latency_cycles`) | at most 9 | 7 | met in the bench |
-| testbench runs passing on RTL | 11 of 11 | 11 of 11 (6 s together) | met |
+| testbench runs passing on RTL | all (12 at most) | 12 of 12 | met |
 | RTL line and branch coverage | at least 90% | 98.6% lines, 97.3% branches | met |
-| mutants caught | 85% and 70% | not judged: see Status | open |
+| mutants caught, over all modules and in control logic | 26 of 30 and 14 of 20 | slice 26 and 17, top 26 and 15 | met |
 | slice cells (plan) | 24,000 | 41,294 synthesized, 40,636 placed | plan corrected to 41,000 |
 | top's own cells (plan) | 14,000 | 11,150 synthesized, 13,302 placed | below plan |
 | setup slack at placement, slice | at least -50 ps (trial target) | +63.6 ps | met |
@@ -59,18 +59,18 @@ Closed:
   found that a NO_WAY response could overtake its retired-way WRITEBACK,
   which the RTL now prevents.
 - Full RTL of both levels at full size (`IFT_DEPTH` 40, chosen in the
-  specification's section Sizes), and a self-checking testbench whose eleven
-  runs pass on the RTL.
+  specification's section Sizes), and a self-checking testbench whose twelve
+  runs pass on the RTL and catch 26 of 30 mutants at each level.
 - Constraints by mode, flow through detailed placement of both levels, the
   slice's abstracts, `signoff run --early` on both levels, the floorplan and
   scan target check, and CI.
 
 Open:
 
-- Mutants: the sign-off command's mutant check stops before drawing any
-  mutant, because the workload run fails on the slice as Yosys reads it
-  while it passes on the RTL in Verilator. The cause is being traced in the
-  RTL; until then both levels' `mutants` items stand in signoff/pending.
+- Mutants that still survive (4 of 30 at each level, listed in
+  [runs/mutants-2.rst](runs/mutants-2.rst)): among them the retirement
+  queue's free-slot pick and the slice reset synchronizer's release cycle,
+  which the interface does not state precisely enough to test.
 - Scan chains are swapped in but not stitched, and the shift simulation is
   not written.
 - Clock trees, routing, GDS, the full `signoff run` at each level, flat
