@@ -16,9 +16,11 @@ top's standard cells in grey, signal pins in red.
 
 ## Targets and results
 
-Figures are from commit `a01fc42` (RTL as of `2bed0dc`): the testbench runs of
-`signoff run --only design,bench,coverage,mutants` on both levels, and the placement runs
-`slice-place-5` and `top-place-4` in [runs/](runs/runs.csv). Placement
+The testbench, coverage and mutant figures are from `signoff run --only
+design,bench,coverage,mutants` on both levels at commit `a01fc42`. The
+placement figures are from the runs `slice-place-5` and `top-place-4` in
+[runs/](runs/runs.csv), made at commit `dea4d4d`, whose RTL differs from
+`a01fc42` only by the index FIFO's equivalent recoding in `2bed0dc`. Placement
 figures are at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock
 gates, 5% OCV and uncertainty, before the clock tree and with estimated
 wires, and the top's use the slice's abstracts from placement, so they are
@@ -113,7 +115,7 @@ off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels, the slice flow through global placement with its checks, early constraint checks of both levels, the floorplan check, model tests |
+| `make ci` | the test command (about 15 minutes): model tests, function checks of both levels, the slice flow through global placement with its constraint and floorplan checks, early constraint checks of both levels |
 | `make place` | both levels through detailed placement, with the slice views for the top |
 | `make model` | both Murphi models (outside CI, about four minutes) |
 | `make picture` | the layout picture above |
