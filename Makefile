@@ -40,7 +40,7 @@ place-tag_slice: synth-tag_slice
 views: place-tag_slice
 	$(MAKE) --no-print-directory $(views)/tag_slice.lef
 
-# One session a corner, since a view written with several corners loaded
+# One OpenROAD run a corner, since a view written with several corners loaded
 # takes the slow clock-to-output at every corner.
 $(views)/tag_slice.lef: $(call results,tag_slice)/3_place.odb flow/tag_slice/views.tcl constraints/tag_slice.sdc
 	for corner in slow typical fast; do \

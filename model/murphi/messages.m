@@ -104,7 +104,7 @@ var
   returns: array[entry_id] of tag_return;
   slots: 0..ENTRIES;
 
--- HELPERS
+-- FUNCTIONS
 
 function empty_way(): way_word;
 var word: way_word;

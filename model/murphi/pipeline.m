@@ -109,7 +109,7 @@ type
 var
   s: slice;
 
--- HELPERS
+-- FUNCTIONS
 
 function any_way(mask: way_mask): boolean;
 begin
