@@ -39,3 +39,22 @@ picture:
 	ODB=$(call results,sabugal_tag)/3_place.odb BOXES=$(CURDIR)/build/sabugal_tag_placed.boxes \
 		openroad -no_init -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/render_layout.py build/sabugal_tag_placed.boxes doc/images/sabugal_tag_placed.png 1000
+
+# OWN CHECKS
+
+xcheck_out = build/reset_xcheck
+
+.PHONY: reset-xcheck vt-share
+
+# Four-state simulation of the top through both resets, the SRAM clear and
+# a tag initialization.
+reset-xcheck:
+	XCHECK_BUILD=$(CURDIR)/$(xcheck_out) bash scripts/reset_xcheck.sh
+
+# SLVT share of each level's final netlist, against 35%.
+vt-share:
+	status=0; \
+	for level in $(LEVELS); do \
+		python3 scripts/vt_share.py $(call results,$$level)/6_final.v || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,71 @@
+#!/bin/bash
+set -uo pipefail
+
+here="$(cd "$(dirname "$0")" && pwd)"
+root="$(cd "$here/.." && pwd)"
+build="${XCHECK_BUILD:-$root/build/reset_xcheck}"
+flow_home="${FLOW_HOME:-/opt/orfs/flow}"
+limit=120
+mkdir -p "$build"
+
+fail() {
+  echo "reset_xcheck: FAIL ($1)"
+  exit 1
+}
+
+# TOOLS AND SOURCES
+for tool in iverilog vvp python3 timeout; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
+
+rtl="$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("designs/sabugal_tag.json"))["files"]))')" \
+  || fail "cannot read the file list in designs/sabugal_tag.json"
+
+sources=()
+for file in $rtl; do
+  sources+=("$root/$file")
+done
+sources+=("$root/tb/icg_model.v" "$root/tb/reset_xcheck_tb.v")
+for file in "${sources[@]}"; do
+  [ -f "$file" ] || fail "missing source $file"
+done
+
+# Icarus rejects the edge on the simple path in the kit's SRAM specify
+# blocks, so the models are compiled from copies without them. The blocks
+# hold only zero delays and timing checks.
+for memory in fakeram_256x64 fakeram_256x128; do
+  model="$flow_home/platforms/asap7/verilog/$memory.v"
+  [ -f "$model" ] || fail "missing SRAM model $model"
+  sed '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' "$model" > "$build/$memory.new"
+  grep -q "endmodule" "$build/$memory.new" || fail "SRAM model $model lost its end"
+  cmp -s "$build/$memory.new" "$build/$memory.v" || mv "$build/$memory.new" "$build/$memory.v"
+  rm -f "$build/$memory.new"
+  sources+=("$build/$memory.v")
+done
+
+# COMPILE
+# The top takes Icarus about 15 s to elaborate, so an image newer than every
+# source is reused.
+image="$build/reset_xcheck.vvp"
+stale=0
+for file in "${sources[@]}" "$0"; do
+  [ "$file" -nt "$image" ] && stale=1
+done
+if [ "$stale" -eq 1 ]; then
+  rm -f "$image"
+  iverilog -g2012 -s reset_xcheck_tb -o "$image" "${sources[@]}" > "$build/compile.log" 2>&1 || {
+    cat "$build/compile.log"
+    fail "compile error, see $build/compile.log"
+  }
+fi
+
+# SIMULATE
+# Arguments are passed to the simulation as plusargs (+skip_reset).
+log="$build/reset_xcheck.log"
+timeout "$limit" vvp -n "$image" "$@" > "$log" 2>&1
+status=$?
+grep -E '^(reset_xcheck|FATAL|ERROR)' "$log"
+
+[ "$status" -ne 124 ] || fail "no end after $limit s"
+[ "$status" -eq 0 ] || fail "simulation exited with $status, see $log"
+grep -q '^reset_xcheck: PASS' "$log" || fail "no pass line in $log"

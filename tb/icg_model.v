@@ -1,0 +1,18 @@
+// Behavioural model of the kit's ICGx1 clock gate for RTL simulation.
+module ICGx1_ASAP7_75t_R (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+reg enable_latch;
+
+always @(CLK or ENA or SE) begin
+    if (!CLK)
+        enable_latch <= ENA | SE;
+end
+
+assign GCLK = CLK & enable_latch;
+
+endmodule
