@@ -19,13 +19,14 @@ results = build/$(1)/results/asap7/$(1)/$(REVISION)
 summary = build/$(1)/reports/asap7/$(1)/$(REVISION)/$(2)_summary.rpt
 views = build/tag_slice/views/$(REVISION)
 
-.PHONY: all synth place views check-floorplan ci-flow
-.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS))
+.PHONY: all synth place route views check-floorplan ci-flow
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix route-,$(LEVELS))
 
-all: place
+all: route
 
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
 
 # SLICE
 
@@ -37,15 +38,20 @@ place-tag_slice: synth-tag_slice
 	$(call orfs,tag_slice) place
 	$(MAKE) --no-print-directory $(call summary,tag_slice,3_place)
 
-views: place-tag_slice
+# Clock tree, routing, fill, extraction and GDS.
+route-tag_slice: place-tag_slice
+	$(call orfs,tag_slice) finish
+	$(MAKE) --no-print-directory $(call summary,tag_slice,6_final)
+
+views: route-tag_slice
 	$(MAKE) --no-print-directory $(views)/tag_slice.lef
 
 # One OpenROAD run a corner, since a view written with several corners loaded
 # takes the slow clock-to-output at every corner.
-$(views)/tag_slice.lef: $(call results,tag_slice)/3_place.odb flow/tag_slice/views.tcl constraints/tag_slice.sdc
+$(views)/tag_slice.lef: $(call results,tag_slice)/6_final.odb flow/tag_slice/views.tcl constraints/tag_slice.sdc
 	for corner in slow typical fast; do \
 		$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/flow/tag_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner VIEWS_DIR=$(CURDIR)/$(views) ABSTRACT_SOURCE=3_place || exit 1; \
+			CORNERS=$$corner VIEWS_DIR=$(CURDIR)/$(views) ABSTRACT_SOURCE=6_final || exit 1; \
 	done
 
 # TOP
@@ -58,6 +64,10 @@ place-sabugal_tag: synth-sabugal_tag views
 	$(call orfs,sabugal_tag) place
 	$(MAKE) --no-print-directory $(call summary,sabugal_tag,3_place)
 
+route-sabugal_tag: place-sabugal_tag
+	$(call orfs,sabugal_tag) finish
+	$(MAKE) --no-print-directory $(call summary,sabugal_tag,6_final)
+
 # REPORTS
 # Cells, threshold voltages and utilization; after placement also the setup
 # and hold slack and the worst paths.
@@ -69,6 +79,8 @@ endef
 $(eval $(call stage_report,tag_slice,1_synth))
 $(eval $(call stage_report,tag_slice,3_place))
 $(eval $(call stage_report,sabugal_tag,3_place))
+$(eval $(call stage_report,tag_slice,6_final))
+$(eval $(call stage_report,sabugal_tag,6_final))
 
 # CHECKS
 

@@ -387,6 +387,36 @@ registers.
 IR drop. The two levels' drops add, so the 3% limit is shared as 1% for the
 slice grid and 2% for the top grid.
 
+Scan and clock trees
+--------------------
+
+Every flop except the reset synchronizers becomes a scan flop (SDFH) after
+floorplan, and the chains are stitched after global placement by location.
+The kit's SDFH has only an inverted output, so every stage inverts.
+
+===================== ====== ========= ==================================
+chains                clock  per level ports
+===================== ====== ========= ==================================
+slice                 clk    4         ``scan_in[3:0]``, ``scan_out[3:0]``
+slices at the top     clk    32        ``scan_in[31:0]``, ``scan_out[31:0]``
+top core registers    clk    3         ``scan_in[34:32]``, ``scan_out[34:32]``
+top fabric registers  hclk   1         ``scan_in[35]``, ``scan_out[35]``
+===================== ====== ========= ==================================
+
+Each clock's registers are cut into strips by x, one a chain, and each strip
+is walked in bands of four rows. No chain changes clock, so no chain needs a
+lockup latch. The first stage of each two-flop synchronizer stays off the
+chains, with its scan input tied to its data input, because the crossing
+rules allow that stage to feed only the second stage. Each chain ends in a
+buffer that drives its ``scan_out`` pin.
+
+Clock trees. The slice's SRAM clock pins are taken off the clock net before
+the tree is built and joined afterwards to the nearest leaf net of the
+register tree, so that the SRAMs are clocked with the flops around them. The
+tree builder would otherwise give them a tree of their own, clocked well
+ahead of the flops, and every SRAM input would need hold buffers. Clock wires
+are estimated on M5, where the tree is routed.
+
 Revisions
 ---------
 

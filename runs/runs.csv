@@ -14,3 +14,4 @@ top-place-4,2026-12-20,26ea233,sabugal_tag,detailed placement,6.6,0.0,-0.5,-,-,1
 mutants-1,2026-12-20,2bed0dc,both,mutant check,-,-,-,-,-,-,-,-
 mutants-2,2026-12-20,a01fc42,both,mutant check,-,-,-,-,-,-,-,-
 slice-route-1,2026-12-20,dea4d4d,tag_slice,detailed route (stopped),-,-,-,0,9589,-,-,-
+top-cts-1,2026-12-20,uncommitted,sabugal_tag,clock tree (stopped),-14264.9,-,-11056.1,-,-,-,-,-

@@ -159,6 +159,123 @@ foreach inst $scan_flops {
 result [expr {!$loose_enables && !$loose_inputs}] scan_connections \
     "$loose_enables scan enables not reaching scan_en, $loose_inputs scan inputs unconnected"
 
+# CHAINS
+# Once stitched, every chain is traced back from its scan_out port through
+# buffers, scan flops and slice pins to the scan_in port of the same index.
+# Each scan flop lies on one chain, a chain keeps one clock, and no chain
+# ends on a synchronizer's first stage.
+
+proc net_driver {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list pin $iterm]
+        }
+    }
+    return {none {}}
+}
+
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        lassign [net_driver $net] kind driver
+        if {$kind eq "port"} {
+            return $driver
+        }
+        if {$kind ne "pin"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+if {$stage ni {2_floorplan 3_1_place_gp_skip_io 3_2_place_iop}} {
+    set on_chain [dict create]
+    set broken {}
+    set mixed {}
+    set chain_lines {}
+    set chains 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} {
+            continue
+        }
+        incr chains
+        set net [$bterm getNet]
+        set flops {}
+        set slices {}
+        set clocks {}
+        set start ""
+        for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+            lassign [net_driver $net] kind driver
+            if {$kind eq "port"} {
+                set start $driver
+                break
+            }
+            if {$kind ne "pin"} {
+                break
+            }
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[string match {SDFH*} [$master getName]] && [[$driver getMTerm] getName] eq "QN"} {
+                lappend flops $inst
+                dict incr on_chain [$inst getName]
+                lappend clocks [clock_port [$inst findITerm CLK]]
+                set net [[$inst findITerm SI] getNet]
+            } elseif {[$master isBlock] && [regexp {^scan_out\[([0-9]+)\]$} [[$driver getMTerm] getName] -> slice_chain]} {
+                lappend slices "[$inst getName]:$slice_chain"
+                set net [[$inst findITerm "scan_in\[$slice_chain\]"] getNet]
+            } elseif {[regexp {^(BUF|HB|DLY)} [$master getName]]} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                break
+            }
+        }
+        if {$start ne "scan_in\[$index\]" || ([llength $flops] == 0 && [llength $slices] != 1)} {
+            lappend broken "scan_out\[$index\] reaches '$start' after [llength $flops] flops"
+        }
+        if {[llength [lsort -unique $clocks]] > 1} {
+            lappend mixed "chain $index on [lsort -unique $clocks]"
+        }
+        set last [lindex $flops 0]
+        if {$last ne "" && [string match {*.u_sync_*.stage1_reg*} [$last getName]]} {
+            lappend broken "chain $index ends on synchronizer stage [$last getName]"
+        }
+        lappend chain_lines "$index:[llength $flops][expr {[llength $slices] ? " via $slices" : ""}]"
+    }
+    set off_chain 0
+    set twice 0
+    foreach inst $scan_flops {
+        set name [$inst getName]
+        if {![dict exists $on_chain $name]} {
+            if {![string match {*.u_sync_*.stage1_reg*} $name]} {
+                incr off_chain
+            }
+        } elseif {[dict get $on_chain $name] > 1} {
+            incr twice
+        }
+    }
+    result [expr {$chains > 0 && ![llength $broken] && !$off_chain && !$twice}] chains \
+        "$chains chains ([join $chain_lines {, }]), $off_chain scan flops off every chain, $twice on two, broken: [lrange $broken 0 3]"
+    result [expr {![llength $mixed]}] chain_clocks "[llength $mixed] chains change clock without a lockup latch [lrange $mixed 0 3]"
+} else {
+    puts "NOTE chains: not stitched before global placement"
+}
+
 # MACROS
 
 set macros {}

@@ -20,6 +20,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 SLICE_VIEWS = $(PROJECT)/build/tag_slice/views/$(FLOW_VARIANT)
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/tag_slice.lef
+export ADDITIONAL_GDS = $(PROJECT)/build/tag_slice/results/asap7/tag_slice/$(FLOW_VARIANT)/6_final.gds
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # CORNERS
@@ -64,12 +65,18 @@ export PLACE_DENSITY = 0.60
 # which have no rows, up to 75 um (half a slice) from the nearest row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {150 100}
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+export SCAN_CHAINS = 32:clk 33:clk 34:clk 35:hclk
 export POST_RESIZE_TCL = $(FLOW_LIB)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect_supplies.tcl
 
 # CLOCK TREE
 
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_LIB)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+
+# ROUTING AND FINAL REPORT
+
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl

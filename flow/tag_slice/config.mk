@@ -63,12 +63,18 @@ export MAX_ROUTING_LAYER = M6
 
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
 export POST_RESIZE_TCL = $(FLOW_LIB)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect_supplies.tcl
 
 # CLOCK TREE
 
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_LIB)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
