@@ -84,10 +84,31 @@ $(eval $(call stage_report,sabugal_tag,6_final))
 
 # CHECKS
 
+CHECK_STAGE ?= 3_place
+
 check-floorplan:
 	for level in $(LEVELS); do \
-		$(call orfs,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan || exit 1; \
+		$(call orfs,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+			CHECK_STAGE=$(CHECK_STAGE) || exit 1; \
 	done
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each, the
+# slice first since the top's run reads its verdict, then the project's own
+# checks. It takes hours and runs outside CI. Every step runs even after a
+# failure, and the target fails if any did.
+
+.PHONY: signoff
+signoff: route
+	status=0; \
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final || status=1; \
+	for check in vt-share scan-shift flat-timing reset-xcheck; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # The slice through global placement, held to its constraints, supplies and
 # floorplan targets.

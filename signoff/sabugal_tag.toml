@@ -1,4 +1,4 @@
-include = "signoff/sabugal_tag.limits.toml"
+include = ["signoff/sabugal_tag.limits.toml", "signoff/sabugal_tag_power.toml"]
 design = "designs/sabugal_tag.json"
 
 [files]
