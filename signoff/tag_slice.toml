@@ -88,3 +88,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
+
+# No slice register has a field above bit 19 (interface, Slice registers).
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]", "tag_wr_data[249]"]
+reason = "slice registers have no bit above 19 and read 0 there; way 7 holds no tree node, so its pseudo-LRU share (bit 249 of the block) is always written as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "slice registers have no bit above 19, so those write data bits are ignored"

@@ -8,8 +8,8 @@ module sabugal_tag_tb;
   real  period_ns = 1.0;
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1811,8 +1811,12 @@ module sabugal_tag_tb;
     $finish;
   endtask
 
+  // The resets fall just after time 0, ahead of the first clock edge. The
+  // synchronizers' asynchronous clears act on that edge, as a real reset's
+  // level would clear them at power-on, and registers may start at any value.
   task automatic power_on();
     checks_on = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (8)
