@@ -34,6 +34,11 @@ if {[info exists ::sdc_mode]} {
     set_multicycle_path 9 -hold -from $scan_ports
     set_multicycle_path 10 -setup -to [get_ports scan_out*]
     set_multicycle_path 9 -hold -to [get_ports scan_out*]
+
+    # scan_en is timed from clk but also reaches hclk registers, where the
+    # crossing bound below would otherwise give it 1 ns. It changes only
+    # between shift bursts, so it gets the shift period there too.
+    set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # CONSTANTS
