@@ -27,6 +27,19 @@ buffers. With the slice's own 207 to 270 ps behind its pin, the deepest
 flop sits near 770 ps, over the 600 ps limit. Hold after the tree was -160
 ps on chain links from gated to ungated registers.
 
+The flat-timing script (``scripts/flat_timing.tcl``) ran on this tree with
+the top's placement-estimated parasitics and the routed slice's extracted
+ones, at SS:
+
+.. code-block:: text
+
+   FLAT slow clk insertion_late_max_ps 894.2 limit 600 FAIL u_cfg_bridge.u_sync_request.stage1_reg$_DFF_P_/CLK
+   FLAT slow clk skew_late_ps 296.3 limit 100 FAIL
+   FLAT slow clk trunk_late_max_ps 506.4 limit - INFO u_slice1/clk
+   FLAT slow clk trunk_late_min_ps 452.2 limit - INFO u_slice4/clk
+   FLAT slow clk slice_tree_late_max_ps 248.8 limit - INFO u_slice0
+   FLAT slow timing hold_slack_ps -129.4 limit 0 FAIL u_event_sync.evt_set_reg[84]$_DFF_P_/SI
+
 Constraints. Setup stayed at -241.5 ps on scan enable pins of ``hclk``
 registers. In the flow's constraints ``scan_en`` is timed from ``clk`` and
 left free, so its paths into the ``hclk`` domain fell under the 1 ns bound
@@ -47,23 +60,35 @@ row 0, which the slice abstract blocks, for example:
 
 while a net whose two pins share one global-routing cell column takes the
 intended straight M7 path (``tag_rsp_data[1917]``: M7 from 0 to 126.54 um).
-Removing every supply strap in a trial session changed little (M7 overflow
-138,188), so the M7 straps alone are not the cause. Each row 1 tag port
-sits on the M7 track nearest its slice pin, chosen without regard to the
-M7 supply straps and to the 0.57 um routing cells, so many nets need a
-sideways step, and over a slice there is no horizontal layer for it. The
-next run places each of these ports on a free M7 track inside its slice
-pin's routing cell column and clear of the straps, so that the only
-sideways steps fall in the channel between the rows.
+Three trial global routes on the same database (4_cts, the tree of this run), each with
+``-congestion_iterations 0``, left the overflow where it was, so the cause
+is not yet found:
+
+=============================================================== ===========
+trial                                                           overflow
+=============================================================== ===========
+as built                                                        487,101
+every supply strap removed                                      486,717
+row 1 tag ports moved to free M7 tracks clear of the straps,
+inside their slice pin's 0.57 um routing cell column            487,249
+the abstract's M6 obstruction removed in the session            487,101
+=============================================================== ===========
+
+In the trial with the ports moved, ``tag_wr_data[1500]`` was again guided on M5 from 0 to
+126.54 um in a cell column with no strap, so the router treats M7 over the
+slices as unusable although the abstract obstructs only M1 to M6. The next
+step is to read the router's capacity per layer over a slice, and to route
+one row 1 tag net alone.
 
 Fixes for the next top run:
 
-- the ports of row 1 as above;
+- whatever the capacity reading shows for M7 over the slices;
 - a trunk of our own from ``clk`` along the channel between the rows,
   tapping each slice pair, with the clock gates' clock pins moved onto the
   register tree after it is built (as for the slice's SRAMs);
 - in the flow's constraints, ``scan_en`` paths into ``hclk`` registers get
-  the shift period instead of the crossing bound.
+  the shift period instead of the crossing bound (already in
+  ``constraints/sabugal_tag.sdc``).
 
 Nothing of this run reached detailed routing, so the top has no routed
 database, GDS or full sign-off run yet.
