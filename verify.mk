@@ -58,3 +58,31 @@ vt-share:
 		python3 scripts/vt_share.py $(call results,$$level)/6_final.v || status=1; \
 	done; \
 	exit $$status
+
+scan_shift_out = build/scan_shift
+
+.PHONY: scan-shift
+
+# Every scan chain of both final netlists, shifted with scan_en high.
+scan-shift:
+	status=0; \
+	for level in $(LEVELS); do \
+		SCAN_WORK=$(CURDIR)/$(scan_shift_out) bash scripts/scan_shift.sh $$level || status=1; \
+	done; \
+	exit $$status
+
+flat_timing_out = build/flat_timing
+
+.PHONY: flat-timing
+
+# Both levels in one timing run at each corner, the top linked through the
+# slice netlists. FLAT_NO_SPEF=1 runs without parasitics, in development only.
+flat-timing:
+	mkdir -p $(flat_timing_out)
+	status=0; \
+	for corner in slow fast; do \
+		FLAT_CORNER=$$corner REVISION=$(REVISION) FLOW_HOME=$(FLOW_HOME) \
+			sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(flat_timing_out)/$$corner.txt 2>&1 || status=1; \
+		grep -e '^FLAT' -e '^Error' $(flat_timing_out)/$$corner.txt; \
+	done; \
+	exit $$status
