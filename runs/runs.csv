@@ -17,3 +17,4 @@ slice-route-1,2026-12-20,dea4d4d,tag_slice,detailed route (stopped),-,-,-,0,9589
 top-cts-1,2026-12-20,uncommitted,sabugal_tag,clock tree (stopped),-14264.9,-,-11056.1,-,-,-,-,-
 slice-route-2,2026-12-20,b304d79,tag_slice,GDS,50.4,0.0,14.9,0,0,6630,48.6,44636
 top-route-1,2026-12-20,243ef4f,sabugal_tag,global route (stopped),-241.5,-12352.9,-160.6,487101,-,-,-,-
+top-signoff-1,2026-12-20,c6a3b57,sabugal_tag,sign-off (no routed database),-,-,-,-,-,-,-,-

@@ -44,9 +44,11 @@ and the slice's abstracts, so they are estimates. Runs are listed in
 
 ## Status
 
-The block is **not signed off**. `tag_slice` gives SIGNOFF PASS; the top,
-`sabugal_tag`, has no routed database, so its sign-off run fails on every
-layout check (listed in [signoff/pending](signoff/pending)).
+The block is **not signed off**. `tag_slice` gives SIGNOFF PASS
+(`slice-signoff-1`). The top, `sabugal_tag`, has no routed database, so its
+first sign-off run (`top-signoff-1`) passes lock, size, design, bench,
+coverage, mutants and goals and fails every check that needs the layout;
+each of those stands in [signoff/pending](signoff/pending) with its reason.
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit `2bed0dc` and is
 unchanged since. Later RTL changes need a reason from a report, a review or
