@@ -343,6 +343,11 @@ Row 1's tag buses run south over row 0 on M7 for about 125 um without
 buffers, so the top has no logic on the tag ports and the slice registers
 them at its pins.
 
+The global router treats a hardened block as blocking the layer above its
+highest obstruction. The slice abstract therefore obstructs M1 to M5 only,
+and the top's floorplan puts an M6 obstruction over each slice, so that M7
+stays free over both rows for the tag buses.
+
 Slice port budgets. The top allows 350 ps outside its tag ports, and row 1's
 pins reach the top's south edge over unbuffered M7 (about 15 fF and 15 ps).
 Every slice uses one abstract, so all tag pins take the row 1 figure: 365 ps

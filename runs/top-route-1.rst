@@ -60,9 +60,8 @@ row 0, which the slice abstract blocks, for example:
 
 while a net whose two pins share one global-routing cell column takes the
 intended straight M7 path (``tag_rsp_data[1917]``: M7 from 0 to 126.54 um).
-Three trial global routes on the same database (4_cts, the tree of this run), each with
-``-congestion_iterations 0``, left the overflow where it was, so the cause
-is not yet found:
+Trial global routes on the same database (4_cts, the tree of this run),
+each with ``-congestion_iterations 0``, left the overflow where it was:
 
 =============================================================== ===========
 trial                                                           overflow
@@ -71,18 +70,39 @@ as built                                                        487,101
 every supply strap removed                                      486,717
 row 1 tag ports moved to free M7 tracks clear of the straps,
 inside their slice pin's 0.57 um routing cell column            487,249
-the abstract's M6 obstruction removed in the session            487,101
 =============================================================== ===========
 
-In the trial with the ports moved, ``tag_wr_data[1500]`` was again guided on M5 from 0 to
-126.54 um in a cell column with no strap, so the router treats M7 over the
-slices as unusable although the abstract obstructs only M1 to M6. The next
-step is to read the router's capacity per layer over a slice, and to route
-one row 1 tag net alone.
+Routing only three row 1 tag nets (``set_nets_to_route``) gave the same
+picture: on M2 to M7 they were guided on M5 over row 0 with an overflow of
+579, and with signal routing limited to M6 and M7 they took M7 with the same
+overflow of 579, that is, about one unit in each of the 193 routing cells
+over row 0. So the router gives M7 no capacity over the slices, although
+the abstract obstructs only M1 to M6. Two further trials were not valid and
+are not counted: ``odb::dbBox_destroy`` on the master's obstructions leaves
+them in place (12 before and after), and a session that read the design
+from DEF with the standard-cell LEFs counted the tracks twice.
+
+A trial then settled it. With an abstract written without its M6 obstruction and read into a fresh floorplan, the
+router's M7 resources rose from 637,091 to 2,801,256 and the three nets ran
+straight down on M7 with no overflow:
+
+.. code-block:: text
+
+   M6              637285             0            0.00%             0 /  0 /  0
+   M7             2801256           663            0.02%             0 /  0 /  0
+   tag_rsp_data[1500]
+   310650 0 311220 126540 M7
+
+(that run also blocked M6 over each slice by a top-level obstruction, which
+brought M6 back to 637,285). The global router blocks the layer above a
+block's highest obstruction. Our abstract obstructs up to M6, the slice's
+top layer, so M7 over every slice was lost to the router.
 
 Fixes for the next top run:
 
-- whatever the capacity reading shows for M7 over the slices;
+- the slice abstract without its M6 obstruction, and M6 blocked over each
+  slice by the top's floorplan instead (``flow/tag_slice/views.tcl``,
+  ``flow/sabugal_tag/floorplan.tcl``);
 - a trunk of our own from ``clk`` along the channel between the rows,
   tapping each slice pair, with the clock gates' clock pins moved onto the
   register tree after it is built (as for the slice's SRAMs);

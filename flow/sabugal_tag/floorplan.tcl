@@ -26,6 +26,14 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$west + ($slice % 4) * $column_pitch}] [expr {$south + ($slice / 4) * $row_pitch}]
     $inst setPlacementStatus LOCKED
     puts "[$inst getName] at [$inst getLocation]"
+
+    # The slice abstract leaves its top layer, M6, out of its obstructions
+    # (views.tcl), because the global router also blocks the layer above a
+    # block's highest obstruction, and row 1's tag buses must cross row 0 on
+    # M7. M6 is blocked here instead, over the whole slice.
+    set outline [$inst getBBox]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+        [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
 }
 
 # TAG NETS

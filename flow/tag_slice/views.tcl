@@ -33,5 +33,22 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEWS_DIR)
 write_timing_model -scene $view_corner -library_name tag_slice_$view_corner $::env(VIEWS_DIR)/tag_slice_$view_corner.lib
 if {$view_corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/tag_slice.lef
+    set lef_file $::env(VIEWS_DIR)/tag_slice.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # TOP LAYER OBSTRUCTION
+    # The global router blocks the layer above a block's highest obstruction,
+    # which would leave the top no M7 over the slices. The M6 obstruction is
+    # dropped from the abstract, and the top's floorplan blocks M6 over each
+    # slice itself.
+    set channel [open $lef_file]
+    set text [read $channel]
+    close $channel
+    set trimmed [regsub {\n\s*LAYER M6 ;\n(\s*RECT[^\n]*\n)+(?=\s*END\s*\n\s*END tag_slice)} $text "\n"]
+    if {$trimmed eq $text} {
+        error "no M6 obstruction found at the end of the abstract"
+    }
+    set channel [open $lef_file w]
+    puts -nonewline $channel $trimmed
+    close $channel
 }
