@@ -31,9 +31,9 @@ foreach inst [$block getInsts] {
     # (views.tcl), because the global router also blocks the layer above a
     # block's highest obstruction, and row 1's tag buses must cross row 0 on
     # M7. M6 is blocked here instead, over the whole slice.
-    set outline [$inst getBBox]
+    set slice_box [$inst getBBox]
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
-        [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
+        [$slice_box xMin] [$slice_box yMin] [$slice_box xMax] [$slice_box yMax]
 }
 
 # TAG NETS
