@@ -18,3 +18,4 @@ top-cts-1,2026-12-20,uncommitted,sabugal_tag,clock tree (stopped),-14264.9,-,-11
 slice-route-2,2026-12-20,b304d79,tag_slice,GDS,50.4,0.0,14.9,0,0,6630,48.6,44636
 top-route-1,2026-12-20,243ef4f,sabugal_tag,global route (stopped),-241.5,-12352.9,-160.6,487101,-,-,-,-
 top-signoff-1,2026-12-20,c6a3b57,sabugal_tag,sign-off (no routed database),-,-,-,-,-,-,-,-
+top-route-2,2026-12-21,a2658ff,sabugal_tag,GDS,-119.3,-8728.2,-188.2,0,1,2492,-,18527

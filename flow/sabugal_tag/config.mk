@@ -78,5 +78,9 @@ export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING AND FINAL REPORT
+# Repair after global routing is left out. The hold misses that the stock
+# tree leaves between gated and ungated registers do not yield to it, and
+# its hold loop ran for over 20 minutes without gain (runs/top-route-2.rst).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
