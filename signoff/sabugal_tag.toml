@@ -99,3 +99,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
+
+# An AHB-Lite slave may ignore the burst and protection signals, and a
+# single-transfer slave tells transfers apart by HTRANS[1] alone (NONSEQ and
+# SEQ alike, IDLE and BUSY alike).
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "the burst type, protection and the low bit of the transfer type carry nothing that a single-transfer register slave uses"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.acknowledge_reg", "u_cfg_bridge.core_up_reg", "u_cfg_bridge.fabric_up_reg", "u_cfg_bridge.request_reg", "u_event_sync.acknowledge_reg", "u_event_sync.request_reg"]
+reason = "request and acknowledge levels of the configuration bridge's and the event transfer's four-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.hold_reg"]
+to = ["u_cfg_bridge.access_reg", "u_cfg_bridge.cfg_valid_reg", "u_cfg_bridge.select_reg"]
+reason = "the fabric side holds the access from before it raises the request until the acknowledge returns; the core side captures it behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.core_rdata_reg", "u_cfg_bridge.core_error_reg"]
+to = ["u_cfg_bridge.rdata_reg", "u_cfg_bridge.error_reg"]
+reason = "the core side holds the read data and error from before it raises the acknowledge until the request falls; the fabric side captures them behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_sync.held_reg"]
+to = ["u_event_sync.word_reg"]
+reason = "the core side holds the event word from before it raises the request until the acknowledge returns; the fabric side captures it behind the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_slice*.cfg_rdata"]
+to = ["u_cfg_bridge.core_rdata_reg"]
+reason = "both ends are clk registers: the slice launches cfg_rdata from its own clk registers (its timing model's clock-to-output arcs), and core_rdata_reg is clocked by clk; the hardened slice's outputs carry no register of their own in this search"

@@ -18,15 +18,15 @@ top's standard cells in grey, signal pins in red.
 
 The slice's figures are from its full sign-off run `slice-signoff-1`
 (`signoff run signoff/tag_slice.toml`, SIGNOFF PASS) on the routed database
-of run `slice-route-2`, at commit `243ef4f`. The top has no routed database
-yet: its figures are from placement (`top-place-4`, commit `dea4d4d`) and
-from the stopped run `top-route-1` (commit `243ef4f`), with estimated wires
-and the slice's abstracts, so they are estimates. Runs are listed in
+of run `slice-route-2`, at commit `243ef4f`. The top's are from its routed
+database of run `top-route-2` (commit `c909e1c`) and the sign-off run
+`top-signoff-2` on it; flat timing is `scripts/flat_timing.tcl` on both
+routed netlists and their SPEF. Runs are listed in
 [runs/runs.csv](runs/runs.csv), with a record of each.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| lookup rate, two saturated slices (`bench_slice_lookups_per_us`) | at least 500 | 559 | met (RTL and netlist) |
+| lookup rate, two saturated slices (`bench_slice_lookups_per_us`) | at least 500 | 559 | met (RTL and netlists) |
 | hit latency, tag arrival to north pins (`bench_hit_latency_cycles`) | at most 9 | 7 | met |
 | RTL line and branch coverage (slice run) | at least 90% | 99.3% lines, 98.1% branches | met |
 | mutants caught, all and control logic (slice run) | 26 of 30, 14 of 20 | 86.7%, 85.0% | met |
@@ -35,20 +35,24 @@ and the slice's abstracts, so they are estimates. Runs are listed in
 | slice clock tree (arrival at SS, skew) | 280 ps before derate | 213 ps mean, 19.9 ps skew | met |
 | slice static IR drop | 1% | 0.71% (VSS), 0.62% (VDD) | met |
 | slice DRC, LVS, router | none | 0, clean, 0 | met |
-| SLVT share | at most 35% | slice 13.0% (routed), top 11.6% (placed, top-route-1) | met in the slice |
-| top setup and hold, every mode and corner | 0 ps | not routed; after the stock tree -241.5 ps setup, -160.6 ps hold | open |
-| insertion delay and skew over both levels | 600 ps, 100 ps | stock top tree: slice pins at 445 to 500 ps, so about 770 ps | open |
-| top static IR drop | 2% | not run | open |
-| top DRC, LVS, antennas | none | not routed | open |
+| top setup and hold, func and shift | 0 ps | setup -546 ps (SS), hold -193 ps (FF) | missed |
+| top port skew and clock slew | 50 ps, 60 ps | 173 ps, 234 ps | missed |
+| insertion delay and skew over both levels (flat, SS) | 600 ps, 100 ps | 865.7 ps, 314.4 ps; trunk 345 to 432 ps against 220 | missed |
+| top static IR drop | 2% | not computed (see Status) | open |
+| top LVS, antennas | none | clean, none | met |
+| top router violations | none | 1 (M2 spacing) | missed |
+| SLVT share | at most 35% | slice 13.0%, top 9.9% (routed) | met |
 | outline | near 2.5:1 | 656.1 x 260.28 um, 2.52:1 | met |
 
 ## Status
 
 The block is **not signed off**. `tag_slice` gives SIGNOFF PASS
-(`slice-signoff-1`). The top, `sabugal_tag`, has no routed database, so its
-first sign-off run (`top-signoff-1`) passes lock, size, design, bench,
-coverage, mutants and goals and fails every check that needs the layout;
-each of those stands in [signoff/pending](signoff/pending) with its reason.
+(`slice-signoff-1`). The top, `sabugal_tag`, is routed to GDS (`top-route-2`)
+and its sign-off run (`top-signoff-2`) fails on timing, clock skew and slew,
+electrical limits, one router violation, power and IR; each miss stands in
+[signoff/pending](signoff/pending) with its figure and reason. Most of the
+top's misses come from the stock clock tree, which puts the clock gates on
+the slices' macro net and reaches the slice pins in 345 to 432 ps.
 
 RTL freeze: the RTL in `rtl/` is frozen as of commit `2bed0dc` and is
 unchanged since. Later RTL changes need a reason from a report, a review or
@@ -68,8 +72,8 @@ Closed:
   placement (`flow/lib/scan_stitch.tcl`): four chains a slice, three `clk`
   chains and one `hclk` chain in the top, no chain changing clock and no
   synchronizer first stage on a chain. The shift simulation
-  (`make scan-shift`) passes on the routed slice netlist (4 of 4 chains) and
-  on the stitched, placed top (36 of 36), and fails on a cut chain.
+  (`make scan-shift`) passes on both routed netlists (4 of 4 slice chains,
+  36 of 36 top chains), and fails on a cut chain.
 - The slice routed to GDS (`slice-route-2`) and signed off
   (`slice-signoff-1`), with its SRAM clock pins on the register tree and
   views written from the routed database, one session a corner.
@@ -81,15 +85,22 @@ Closed:
 
 Open:
 
-- The top: global routing overflows on row 1's tag nets, which the router
-  guides along M5 over row 0 where the slice abstract blocks it, and the
-  stock tree misses the trunk budget (445 to 500 ps to the slice pins
-  against 220 ps) and leaves the clock-gated branches unbalanced. Diagnosis
-  and the planned fixes are in [runs/top-route-1.rst](runs/top-route-1.rst).
-  Until then the top has no GDS, views, full sign-off run, IR figure, flat
-  timing on routed parasitics, or shift simulation of its routed netlist.
-- `make signoff` is written but has not yet run to the end, since the top
-  does not route.
+- The top's clock tree: an own trunk from `clk` to the eight slice pins
+  (345 to 432 ps now, budget 220 ps) and the clock gates' clock pins moved
+  onto the register tree, as done for the slice's SRAMs. Until then the top
+  misses setup, hold, port skew and clock slew, and flat timing reads
+  865.7 ps insertion and 314.4 ps skew (runs/top-route-2.rst).
+- Repair after global routing is skipped on the top, so 167 pins exceed the
+  slew limit, and the long scan input nets to the slices are unbuffered.
+- One M2 spacing violation in the top, for an ECO on the routed database.
+- Power and IR at the top do not run: the top's limits count the SRAMs'
+  power, but the SRAMs lie inside the slices, and sign-off accepts that
+  figure only for macros of the top's own layout.
+- The top's netlist runs with one random start state (seed3) fail the reset
+  check at the second edge, because the slices run as RTL there and their
+  synchronizers see no falling edge of a reset held low from power-on.
+- `make signoff` is written but has not been run from a clean checkout to
+  the end; its steps were run one by one in this work.
 - The slice's setup slack at SS is only 1.3 ps at sign-off.
 - The final revision with predictive retirement.
 - Mutants that survive (listed in the slice run's notes and in
