@@ -34,11 +34,11 @@ model-test:
 model:
 	bash model/run_models.sh
 
-# Picture of the placed top for the README.
+# Picture of the routed top for the README.
 picture:
-	ODB=$(call results,sabugal_tag)/3_place.odb BOXES=$(CURDIR)/build/sabugal_tag_placed.boxes \
+	ODB=$(call results,sabugal_tag)/6_final.odb BOXES=$(CURDIR)/build/sabugal_tag_routed.boxes \
 		openroad -no_init -exit scripts/layout_boxes.tcl
-	$(PYTHON_EXE) scripts/render_layout.py build/sabugal_tag_placed.boxes doc/images/sabugal_tag_placed.png 1000
+	$(PYTHON_EXE) scripts/render_layout.py build/sabugal_tag_routed.boxes doc/images/sabugal_tag_routed.png 1000
 
 # OWN CHECKS
 

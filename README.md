@@ -9,10 +9,10 @@ ports, merges responses, arbitrates fills, refetches and write-backs onto one
 backing-memory port, and exposes RAS state over AHB-Lite. The kit is ASAP7 and
 the core clock is 1.0 GHz.
 
-![Placed top: eight slice abstracts in two rows of four, the top's logic in the north band and the channel between rows](doc/images/sabugal_tag_placed.png)
+![Routed top: eight slices in two rows of four, the top's cells and fill in the west band, the north band and the channel between the rows](doc/images/sabugal_tag_routed.png)
 
-The picture shows the placed top (run `top-place-4`): slices in blue, the
-top's standard cells in grey, signal pins in red.
+The picture shows the routed top (run `top-route-2`): slices in blue, the
+top's cells with fill in grey, signal pins in red.
 
 ## Targets and results
 
