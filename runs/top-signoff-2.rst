@@ -44,3 +44,8 @@ as RTL there, the top's netlist holds their reset low from power-on, and an
 RTL synchronizer whose reset never falls clears only at the first clock
 edge. Listed as a fault of the simulation set-up, with the four-state reset
 simulation standing in.
+
+DRC did not finish. After 40 minutes the deck had done 357 windows, most
+time going to windows over the slices, whose layout is read flat; the run
+was left going when the work stopped, so ``drc`` and ``levels`` are not
+judged for the top.

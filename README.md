@@ -40,6 +40,7 @@ routed netlists and their SPEF. Runs are listed in
 | insertion delay and skew over both levels (flat, SS) | 600 ps, 100 ps | 865.7 ps, 314.4 ps; trunk 345 to 432 ps against 220 | missed |
 | top static IR drop | 2% | not computed (see Status) | open |
 | top LVS, antennas | none | clean, none | met |
+| top DRC | none | not judged (deck unfinished, `top-signoff-2`) | open |
 | top router violations | none | 1 (M2 spacing) | missed |
 | SLVT share | at most 35% | slice 13.0%, top 9.9% (routed) | met |
 | outline | near 2.5:1 | 656.1 x 260.28 um, 2.52:1 | met |
