@@ -18,6 +18,9 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = build/$(1)/results/asap7/$(1)/$(REVISION)
 summary = build/$(1)/reports/asap7/$(1)/$(REVISION)/$(2)_summary.rpt
 views = build/tag_slice/views/$(REVISION)
+# Written once both ECOs of a routed database have run, so that a later make
+# does not run them again on their own result.
+eco_done = $(call results,$(1))/6_eco.done
 
 .PHONY: all synth place route views check-floorplan ci-flow
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix route-,$(LEVELS))
@@ -30,7 +33,7 @@ route: $(addprefix route-,$(LEVELS))
 
 # SLICE
 
-synth-tag_slice:
+synth-tag_slice: $(if $(filter final,$(REVISION)),final)
 	$(call orfs,tag_slice) synth
 	$(MAKE) --no-print-directory $(call summary,tag_slice,1_synth)
 
@@ -44,9 +47,12 @@ place-tag_slice: synth-tag_slice
 # The swaps keep every wire, so the second ECO reads the first extraction.
 route-tag_slice: place-tag_slice
 	$(call orfs,tag_slice) finish
-	$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
-	$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair
-	$(call orfs,tag_slice) do-6_report do-gds
+	if [ ! -f $(call eco_done,tag_slice) ] || [ $(call results,tag_slice)/5_route.odb -nt $(call eco_done,tag_slice) ]; then \
+		$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt && \
+		$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair && \
+		$(call orfs,tag_slice) do-6_report do-gds && \
+		touch $(call eco_done,tag_slice); \
+	fi
 	$(MAKE) --no-print-directory $(call summary,tag_slice,6_final)
 
 views: route-tag_slice
@@ -63,7 +69,7 @@ $(views)/tag_slice.lef: $(call results,tag_slice)/6_final.odb flow/tag_slice/vie
 # TOP
 # Synthesis needs no slice view, since tag_slice stays a black box.
 
-synth-sabugal_tag:
+synth-sabugal_tag: $(if $(filter final,$(REVISION)),final)
 	$(call orfs,sabugal_tag) $(CURDIR)/$(call results,sabugal_tag)/1_2_yosys.v
 
 place-sabugal_tag: synth-sabugal_tag views
@@ -75,9 +81,12 @@ place-sabugal_tag: synth-sabugal_tag views
 # that changed.
 route-sabugal_tag: place-sabugal_tag
 	$(call orfs,sabugal_tag) finish
-	$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
-	$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair
-	$(call orfs,sabugal_tag) do-6_report do-gds
+	if [ ! -f $(call eco_done,sabugal_tag) ] || [ $(call results,sabugal_tag)/5_route.odb -nt $(call eco_done,sabugal_tag) ]; then \
+		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt && \
+		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair && \
+		$(call orfs,sabugal_tag) do-6_report do-gds && \
+		touch $(call eco_done,sabugal_tag); \
+	fi
 	$(MAKE) --no-print-directory $(call summary,sabugal_tag,6_final)
 
 # REPORTS
@@ -124,22 +133,41 @@ ir-estimate:
 		openroad -no_init -threads $(NUM_CORES) -exit flow/sabugal_tag/ir_estimate.tcl
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command on each, the
-# slice first since the top's run reads its verdict, then the project's own
-# checks. It takes hours and runs outside CI. Every step runs even after a
+# Both revisions of every level from a clean checkout to GDS, the base first
+# since the final revision is held to its databases. Each level gets the
+# sign-off command, the slice first since the top's run reads its verdict,
+# then the hand-off views and the project's own checks, and the revisions are
+# compared. It takes hours and runs outside CI. Every step runs even after a
 # failure, and the target fails if any did.
 
-.PHONY: signoff
-signoff: route
+REVISIONS := base final
+config = signoff/$(1)$(if $(filter final,$(2)),_final).toml
+config_out = build/signoff/$(1)$(if $(filter final,$(2)),_final)
+
+.PHONY: signoff signoff-revision signoff-summary
+signoff:
+	status=0; \
+	for revision in $(REVISIONS); do \
+		$(MAKE) --no-print-directory signoff-revision REVISION=$$revision || status=1; \
+	done; \
+	$(MAKE) --no-print-directory compare-revisions || status=1; \
+	$(MAKE) --no-print-directory signoff-summary; \
+	exit $$status
+
+signoff-revision: route
 	status=0; \
 	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+		$(SIGNOFF) run $(call config,$$level,$(REVISION)) --out $(call config_out,$$level,$(REVISION)) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final || status=1; \
 	for check in vt-share scan-shift flat-timing check-trunk reset-xcheck; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+signoff-summary:
+	python3 scripts/signoff_summary.py $(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(call config_out,$(level),$(revision))))
 
 # The slice through global placement, held to its constraints, supplies and
 # floorplan targets.
@@ -150,3 +178,4 @@ ci-flow:
 	$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=3_3_place_gp
 
 include verify.mk
+include eco/final.mk

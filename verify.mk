@@ -44,14 +44,15 @@ picture:
 
 # OWN CHECKS
 
-xcheck_out = build/reset_xcheck
+xcheck_out = build/reset_xcheck/$(REVISION)
+xcheck_design = $(if $(filter final,$(REVISION)),build/final/designs/sabugal_tag.json,designs/sabugal_tag.json)
 
 .PHONY: reset-xcheck vt-share
 
 # Four-state simulation of the top through both resets, the SRAM clear and
 # a tag initialization.
 reset-xcheck:
-	XCHECK_BUILD=$(CURDIR)/$(xcheck_out) bash scripts/reset_xcheck.sh
+	XCHECK_BUILD=$(CURDIR)/$(xcheck_out) XCHECK_DESIGN=$(xcheck_design) bash scripts/reset_xcheck.sh
 
 # SLVT share of each level's final netlist, against 35%.
 vt-share:
@@ -61,7 +62,7 @@ vt-share:
 	done; \
 	exit $$status
 
-scan_shift_out = build/scan_shift
+scan_shift_out = build/scan_shift/$(REVISION)
 
 .PHONY: scan-shift
 
@@ -69,7 +70,7 @@ scan_shift_out = build/scan_shift
 scan-shift:
 	status=0; \
 	for level in $(LEVELS); do \
-		SCAN_WORK=$(CURDIR)/$(scan_shift_out) bash scripts/scan_shift.sh $$level || status=1; \
+		REVISION=$(REVISION) SCAN_WORK=$(CURDIR)/$(scan_shift_out) bash scripts/scan_shift.sh $$level || status=1; \
 	done; \
 	exit $$status
 

@@ -13,6 +13,12 @@ final_macros = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 final:
 	bash eco/apply.sh $(FINAL_TREE)
+	python3 eco/final_configs.py --check
+
+# Writes signoff/*_final.toml again from the base configurations.
+.PHONY: final-configs
+final-configs:
+	python3 eco/final_configs.py --configs
 
 final-lint: final
 	verilator --lint-only -Wno-SPECIFYIGN --top-module tag_slice \
@@ -30,11 +36,10 @@ final-model:
 	python3 model/test_model_final.py
 	bash model/run_models_final.sh
 
-# The cases of eco/tb_final_cases.svh on a copy of the bench with its hooks.
+# The cases of eco/tb_final_cases.svh on the final tree's bench, which
+# eco/apply.sh gives their hooks.
 # final_decay needs the walker preset of the scrub_wrap run.
 final-bench: final
-	patch -d $(FINAL_TREE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < eco/tb_final_hooks.diff
-	cp eco/tb_final_cases.svh $(FINAL_TREE)/tb/
 	for variant in plain preset; do \
 		define=; [ $$variant = preset ] && define=+define+WALKER_PRESET; \
 		verilator --timing --timescale 1ns/1ps --cc --main --exe --top-module sabugal_tag_tb \

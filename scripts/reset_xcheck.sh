@@ -17,8 +17,9 @@ for tool in iverilog vvp python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
-rtl="$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("designs/sabugal_tag.json"))["files"]))')" \
-  || fail "cannot read the file list in designs/sabugal_tag.json"
+design="${XCHECK_DESIGN:-designs/sabugal_tag.json}"
+rtl="$(cd "$root" && python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")" \
+  || fail "cannot read the file list in $design"
 
 sources=()
 for file in $rtl; do

@@ -11,6 +11,10 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set_propagated_clock [all_clocks]
+# The flow's stages set the cells that repair may not use; a script run on
+# its own must set them too. Without this the ECO of top-route-5 buffered
+# 100 to 150 um nets with HB1xp67 delay cells (0.70 ns of slew).
+set_dont_use $::env(DONT_USE_CELLS)
 
 report_worst_slack -max
 report_worst_slack -min
@@ -31,7 +35,9 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_touch [get_nets -quiet -hierarchical clktrunk_*]
-repair_design -slew_margin 0 -cap_margin 0
+# New nets carry no extracted parasitics, so the new buffers are sized
+# without their wires (EST-0027); the margins leave room for them.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100
 
 # LEGALIZE
@@ -44,6 +50,12 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+# At the top, hclk registers that earlier legalizations moved out of the
+# fabric region go back into it (fabric_region.tcl).
+if {[file exists $::env(BLOCK_DIR)/fabric_region.tcl]} {
+    source $::env(BLOCK_DIR)/fabric_region.tcl
+    fabric_pull_in
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
@@ -53,19 +65,23 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # REROUTE
-# Nets that gained or lost a pin, or touch a new or resized cell, lose their
-# wires and are routed again.
+# Nets that gained or lost a pin, or touch a new, resized or moved cell,
+# lose their wires and are routed again.
 set changed [dict create]
 set added 0
 set resized 0
+set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
         incr added
     } elseif {[lindex [dict get $before $name] 0] ne [$inst getMaster]} {
         incr resized
+    } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        incr moved
     }
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [$inst getMaster]} {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [$inst getMaster] ||
+        [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -86,10 +102,50 @@ foreach net [dict values $changed] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-utl::info FLW 960 "ECO added $added cells and resized $resized, [dict size $changed] nets to route again."
+utl::info FLW 960 "ECO added $added cells, resized $resized and moved $moved, [dict size $changed] nets to route again."
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 30 -verbose 1
+
+# CLEAN-UP ROUNDS
+# Where the router leaves violations, the nets that it names lose their
+# wires and are routed again from a fresh start, up to two more times.
+proc drc_nets {file} {
+    set nets [dict create]
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        foreach name [regexp -all -inline {net:(\S+)} $line] {
+            if {![string match net:* $name]} {
+                dict set nets $name 1
+            }
+        }
+    }
+    close $channel
+    return [dict keys $nets]
+}
+for {set round 1} {$round <= 2} {incr round} {
+    set names [drc_nets $::env(REPORTS_DIR)/eco_repair_drc.rpt]
+    set nets {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![string match clktrunk_* $name] && $name ne "clk"} {
+            lappend nets $net
+        }
+    }
+    if {![llength $nets]} {
+        break
+    }
+    utl::info FLW 961 "Clean-up round $round: [llength $nets] nets with violations routed again: [lmap net $nets {$net getName}]"
+    file copy -force $::env(REPORTS_DIR)/eco_repair_drc.rpt $::env(REPORTS_DIR)/eco_repair_drc_$round.rpt
+    global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 30 -verbose 1
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -194,3 +194,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 944 [format "Slice clock pins %s ps." [lmap pin $slice_pins {format %.1f [clock_arrival $pin]}]]
 source $::env(FLOW_LIB)/post_cts.tcl
+
+# hclk registers that the tree's and the repair's legalization moved out of
+# the fabric region go back into it.
+source $::env(BLOCK_DIR)/fabric_region.tcl
+fabric_pull_in

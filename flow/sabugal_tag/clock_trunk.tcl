@@ -270,8 +270,11 @@ set_routing_layers -clock M6-M7
 # 0.16 um wide, the kit's next width after the minimum (double width is not
 # in its width table), at the spacing that such a wire needs. That is a
 # fifth of the minimum wire's resistance. The trees below the taps keep the
-# default rule.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+# default rule. The kit's table asks 0.072 um beside a wire this wide; with
+# that as the rule's spacing, sign-off's routing check found six M6
+# spacings between the trunk and nets routed beside it in top-route-5, so
+# the rule keeps two tracks' pitch (0.128 um) clear.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.128}
 set trunk_nets [list $clock_net]
 foreach inst $trunk_buffers {
     if {![string match {*_pad*} [$inst getName]] && ![string match {*_tap*} [$inst getName]]} {

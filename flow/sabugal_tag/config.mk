@@ -12,7 +12,10 @@ export BLOCK_DIR = $(PROJECT)/flow/sabugal_tag
 # the slice RTL names, to elaborate the hierarchy before the black box cuts
 # it off.
 DESIGN_JSON = $(PROJECT)/designs/sabugal_tag.json
-export VERILOG_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+# The final revision is built from the patched tree that eco/apply.sh writes
+# (make final), with the same file list.
+SOURCE_ROOT = $(if $(filter final,$(FLOW_VARIANT)),$(PROJECT)/build/final/)
+export VERILOG_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(addprefix $(SOURCE_ROOT),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')))
 export SYNTH_BLACKBOXES = tag_slice
 export SDC_FILE = $(PROJECT)/constraints/sabugal_tag.sdc
 export FLOW_SDC = $(SDC_FILE)
@@ -78,8 +81,15 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export ENABLE_DPO = 0
 export SCAN_CHAINS = 32:clk 33:clk 34:clk 35:hclk
 export SCAN_OUT_BUFFER_AT_PORT = 1
-export POST_RESIZE_TCL = $(FLOW_LIB)/connect_supplies.tcl
+# The ports' own buffers stand at their pins and are kept there
+# (port_drivers.tcl).
+export POST_RESIZE_TCL = $(BLOCK_DIR)/port_drivers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect_supplies.tcl
+# Repair before routing works to 80% of the slew and capacitance limits. In
+# top-route-5 global routing's estimate left 12 pins over the slew limit and
+# the extraction after detailed routing 221.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 
@@ -111,3 +121,6 @@ export ECO_SETUP_MARGIN = 10
 # Hold left after routing is repaired on the routed database with this
 # margin in ps (flow/lib/eco_repair.tcl).
 export ECO_HOLD_MARGIN = 5
+# Slew and capacitance margin in % for that repair, since the new nets are
+# sized without extracted wires.
+export ECO_SLEW_MARGIN = 10

@@ -8,7 +8,10 @@ export BLOCK_DIR = $(PROJECT)/flow/tag_slice
 # SOURCES
 # The file list is the one that sign-off reads.
 DESIGN_JSON = $(PROJECT)/designs/tag_slice.json
-export VERILOG_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+# The final revision is built from the patched tree that eco/apply.sh writes
+# (make final), with the same file list.
+SOURCE_ROOT = $(if $(filter final,$(FLOW_VARIANT)),$(PROJECT)/build/final/)
+export VERILOG_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(addprefix $(SOURCE_ROOT),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')))
 export SDC_FILE = $(PROJECT)/constraints/tag_slice.sdc
 export FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
@@ -88,3 +91,6 @@ export ECO_SETUP_MARGIN = 10
 # with this margin in ps. The flow's own repair had left one pin over its
 # capacitance limit at FF.
 export ECO_HOLD_MARGIN = 5
+# Slew and capacitance margin in % for that repair, since the new nets are
+# sized without extracted wires.
+export ECO_SLEW_MARGIN = 10
