@@ -22,7 +22,7 @@ views = build/tag_slice/views/$(REVISION)
 # does not run them again on their own result.
 eco_done = $(call results,$(1))/6_eco.done
 
-.PHONY: all synth place route views check-floorplan ci-flow
+.PHONY: all synth place route views slice-views check-floorplan ci-flow
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix route-,$(LEVELS))
 
 all: route
@@ -55,8 +55,15 @@ route-tag_slice: place-tag_slice
 	fi
 	$(MAKE) --no-print-directory $(call summary,tag_slice,6_final)
 
-views: route-tag_slice
+# The slice's abstract and timing views, which the top's flow reads.
+slice-views: route-tag_slice
 	$(MAKE) --no-print-directory $(views)/tag_slice.lef
+
+# Hand-off views of both revisions (views.mk), after their sign-off runs.
+views:
+	for revision in $(REVISIONS); do \
+		$(MAKE) --no-print-directory handoff-views REVISION=$$revision || exit 1; \
+	done
 
 # One OpenROAD run a corner, since a view written with several corners loaded
 # takes the slow clock-to-output at every corner.
@@ -72,7 +79,7 @@ $(views)/tag_slice.lef: $(call results,tag_slice)/6_final.odb flow/tag_slice/vie
 synth-sabugal_tag: $(if $(filter final,$(REVISION)),final)
 	$(call orfs,sabugal_tag) $(CURDIR)/$(call results,sabugal_tag)/1_2_yosys.v
 
-place-sabugal_tag: synth-sabugal_tag views
+place-sabugal_tag: synth-sabugal_tag slice-views
 	$(call orfs,sabugal_tag) place
 	$(MAKE) --no-print-directory $(call summary,sabugal_tag,3_place)
 
@@ -179,3 +186,4 @@ ci-flow:
 
 include verify.mk
 include eco/final.mk
+include views.mk

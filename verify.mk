@@ -30,8 +30,9 @@ vectors:
 model-test:
 	python3 model/test_model.py
 
-# Both Murphi models, outside CI.
+# Both Murphi models, outside CI. The verifier generator is a Debian package.
 model:
+	command -v rumur > /dev/null || (apt-get update -q && apt-get install -y -q rumur)
 	bash model/run_models.sh
 
 # Pictures of both routed levels for the README.

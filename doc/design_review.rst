@@ -47,9 +47,11 @@ DR7  serious  Trunk 250 ps plus slice tree 300 ps exceeds  Trunk at most 220 ps,
 DR8  serious  Two saturated slices on a cold cache need    The throughput workload is defined and the   ``workload``, ``stress``
               two FILLs a cycle against one request a      backing-memory bound is stated.
               cycle.
-DR9  serious  The final revision's walker invalidates a    Retire first, then walk the region.          final-revision bench case (not yet
-              way set by set before retiring it, and a                                                  built)
-              write miss reallocates it.
+DR9  serious  The final revision's walker invalidates a    Retire first, then walk the region.          final revision: ``final`` (no lookup
+              way set by set before retiring it, and a                                                  allocates the walked way, every dirty
+              write miss reallocates it.                                                                line written back exactly once),
+                                                                                                        ``final_workload``; Murphi
+                                                                                                        ``pipeline_final`` model
 DR10 minor    Latency and entry lifetime were counted one  Latency 7 against 9, lifetime 68 cycles,     ``workload`` (FIGURE
               cycle short.                                 depth at least 36.                           ``hit_latency_cycles``)
 ==== ======== ============================================ ============================================ ======================================

@@ -465,6 +465,14 @@ inputs get a BUFx4, since each drives about 120 um of M7 north over row 0,
 and every other tag port a BUFx2. The buffers are fixed and their nets are
 kept from repair, so row 1's nets stay plain M7 wires after their buffer.
 
+Row 1 repeaters. A row 1 output drives the M7 wire over row 0 itself. In
+top-route-5 those nets carried 22 to 30 fF of wire against the slice's
+budget of 19.5 fF, and the slice's drivers gave up to 0.36 ns of slew at the
+port buffers, over the 0.32 ns limit. Each of the 1,220 row 1 tag outputs
+therefore gets a BUFx4 in the row channel, under its slice pin, placed by
+the same script. The slice pin then drives a short net, and the repeater
+drives the long one.
+
 Channel rows. The column channels are 8 um wide inside the slices' 2 um
 halos. They keep their rows (the level's shortest row is 6 um, against 14 um
 in the slice), tapped at both ends and every 25 um, so the clock trunk's

@@ -477,6 +477,10 @@ if {$design eq "sabugal_tag"} {
     set bad_buffers {}
     set tag_ports 0
     set farthest 0.0
+    set repeated 0
+    set farthest_repeater 0.0
+    set row0_top [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMax}]]
+    set row1_bottom [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMin}]]
     foreach bterm [$block getBTerms] {
         if {![string match {tag_*} [$bterm getName]]} {
             continue
@@ -491,10 +495,42 @@ if {$design eq "sabugal_tag"} {
         }
         set other [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
         set inner [[$buffer findITerm $other] getNet]
+
+        # A row 1 output passes one repeater in the row channel, under its
+        # slice pin.
+        set repeater ""
+        foreach iterm [$inner getITerms] {
+            if {[string match {tag_repeater_*} [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "Y"} {
+                set repeater [$iterm getInst]
+            }
+        }
+        if {$repeater ne ""} {
+            if {[llength [$inner getITerms]] != 2} {
+                lappend bad_buffers "[$bterm getName]: repeater net with [llength [$inner getITerms]] pins"
+                continue
+            }
+            set inner [[$repeater findITerm A] getNet]
+        }
         set slice_pins {}
         foreach iterm [$inner getITerms] {
             if {[[[$iterm getInst] getMaster] isBlock]} {
                 lappend slice_pins $iterm
+            }
+        }
+        if {$repeater ne "" && [llength $slice_pins] == 1} {
+            incr repeated
+            lassign [[lindex $slice_pins 0] getAvgXY] found slice_x slice_y
+            lassign [$repeater getLocation] x y
+            set repeater_across [um [expr {abs($x + [[$repeater getMaster] getWidth] / 2 - $slice_x)}]]
+            set farthest_repeater [expr {max($farthest_repeater, $repeater_across)}]
+            set box [$repeater getBBox]
+            if {$repeater_across > 1.0 || [$box yMin] < $row0_top || [$box yMax] > $row1_bottom || $slice_y < $row1_bottom} {
+                lappend bad_buffers [format "%s: repeater %s %.2f um across, outside the row channel or not under a row 1 pin" [$bterm getName] [$repeater getName] $repeater_across]
+            }
+        } elseif {[$bterm getIoType] eq "OUTPUT" && [llength $slice_pins] == 1} {
+            lassign [[lindex $slice_pins 0] getAvgXY] found slice_x slice_y
+            if {$slice_y >= $row1_bottom} {
+                lappend bad_buffers "[$bterm getName]: row 1 output without a repeater"
             }
         }
         set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
@@ -508,8 +544,8 @@ if {$design eq "sabugal_tag"} {
         }
     }
     result [expr {$tag_ports > 0 && ![llength $bad_buffers]}] port_buffers \
-        [format "%d tag ports, %d without a proper buffer %s, farthest buffer %.2f um across from its pin" \
-            $tag_ports [llength $bad_buffers] [lrange $bad_buffers 0 3] $farthest]
+        [format "%d tag ports, %d without a proper buffer %s, farthest buffer %.2f um across from its pin, %d row 1 outputs repeated, farthest repeater %.2f um across from its slice pin" \
+            $tag_ports [llength $bad_buffers] [lrange $bad_buffers 0 3] $farthest $repeated $farthest_repeater]
 
     set region [$block findRegion fabric]
     if {$region eq "NULL"} {

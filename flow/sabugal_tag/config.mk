@@ -81,9 +81,11 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export ENABLE_DPO = 0
 export SCAN_CHAINS = 32:clk 33:clk 34:clk 35:hclk
 export SCAN_OUT_BUFFER_AT_PORT = 1
-# The ports' own buffers stand at their pins and are kept there
-# (port_drivers.tcl).
-export POST_RESIZE_TCL = $(BLOCK_DIR)/port_drivers.tcl
+# The ports' own buffers stand at their pins (port_drivers.tcl), and timing
+# repair removes no buffer.
+export PRE_RESIZE_TCL = $(BLOCK_DIR)/port_drivers.tcl
+export POST_RESIZE_TCL = $(FLOW_LIB)/connect_supplies.tcl
+export SKIP_BUFFER_REMOVAL = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect_supplies.tcl
 # Repair before routing works to 80% of the slew and capacitance limits. In
 # top-route-5 global routing's estimate left 12 pins over the slew limit and

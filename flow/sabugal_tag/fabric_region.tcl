@@ -55,7 +55,7 @@ proc fabric_pull_in {} {
         }
     }
     if {![llength $outside]} {
-        utl::info FLW 946 "Fabric region: every hclk register and gate inside."
+        utl::info FLW 950 "Fabric region: every hclk register and gate inside."
         return {}
     }
     set group [odb::dbGroup_create $region fabric_pull_in]
@@ -85,6 +85,6 @@ proc fabric_pull_in {} {
             lappend moved $inst
         }
     }
-    utl::info FLW 947 "Fabric region: [llength $outside] hclk cells were outside, [llength $moved] moved back in, $members cells held in place."
+    utl::info FLW 951 "Fabric region: [llength $outside] hclk cells were outside, [llength $moved] moved back in, $members cells held in place."
     return $moved
 }

@@ -187,3 +187,116 @@ foreach entry [lsort -integer -index 0 $ports] {
 }
 utl::info FLW 940 [format "%d tag port buffers in %d band rows, at most %.2f um beside their pins." \
     $count [llength $rows] [expr {$worst / double($dbu)}]]
+
+# ROW 1 REPEATERS
+# A row 1 slice output drives about 125 um of M7 over row 0 to its band
+# buffer. In top-route-5 that was 22 to 30 fF, and the slice's drivers gave
+# up to 0.36 ns of slew at the band buffers. Each such net gets a repeater in
+# the row channel, under its slice pin.
+set repeater_master [$db findMaster BUFx4_ASAP7_75t_R]
+set slice_tops {}
+set slice_bottoms {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tag_slice"} {
+        lappend slice_tops [[$inst getBBox] yMax]
+        lappend slice_bottoms [[$inst getBBox] yMin]
+    }
+}
+set row0_top [tcl::mathfunc::min {*}$slice_tops]
+set row1_bottom [tcl::mathfunc::max {*}$slice_bottoms]
+set first_channel_row [llength $rows]
+set channel_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $row0_top + $halo && [$box yMax] <= $row1_bottom - $halo} {
+        lappend channel_rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+}
+# Top row first, nearest the slice pins.
+set channel_rows [lsort -integer -decreasing -index 0 $channel_rows]
+if {![llength $channel_rows]} {
+    error "no rows in the row channel for the repeaters"
+}
+set index $first_channel_row
+foreach row $channel_rows {
+    lassign $row y from to
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMin] < $y + 1 && [$box yMax] > $y + 1 && [$box xMax] > $from && [$box xMin] < $to} {
+            lappend taken [list [$box xMin] [$box xMax]]
+        }
+    }
+    set spans {}
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span left right
+        if {$left > $from} {
+            lappend spans [list $from $left]
+        }
+        set from [expr {max($from, $right)}]
+    }
+    if {$to > $from} {
+        lappend spans [list $from $to]
+    }
+    set free($index) $spans
+    lappend rows $row
+    incr index
+}
+
+set repeaters 0
+set worst 0
+set width [$repeater_master getWidth]
+foreach entry [lsort -integer -index 0 $ports] {
+    lassign $entry pin_x bterm
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set inner [[$buffer findITerm A] getNet]
+    set slice_pin ""
+    foreach iterm [$inner getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "tag_slice"} {
+            set slice_pin $iterm
+        }
+    }
+    lassign [$slice_pin getAvgXY] found slice_x slice_y
+    if {$slice_y < $die_middle} {
+        continue
+    }
+    set target [expr {$slice_x - $width / 2}]
+    set best {}
+    for {set index $first_channel_row} {$index < [llength $rows]} {incr index} {
+        set x [nearest_spot $index $target $width]
+        if {$x ne "" && ($best eq "" || abs($x - $target) < [lindex $best 2])} {
+            set best [list $index $x [expr {abs($x - $target)}]]
+        }
+    }
+    if {$best eq ""} {
+        error "no room in the row channel for the repeater of [$bterm getName]"
+    }
+    lassign $best index x
+    take_spot $index $x $width
+    set worst [expr {max($worst, abs($x - $target))}]
+
+    set name [regsub -all {[\[\]]} [$bterm getName] _]
+    set repeater [odb::dbInst_create $block $repeater_master tag_repeater_$name]
+    set outer [odb::dbNet_create $block ${name}row1]
+    $inner setDoNotTouch 0
+    $slice_pin disconnect
+    $slice_pin connect $outer
+    [$repeater findITerm A] connect $outer
+    [$repeater findITerm Y] connect $inner
+    set row [lindex $rows $index]
+    $repeater setOrient [lindex $row 3]
+    $repeater setLocation $x [lindex $row 0]
+    $repeater setPlacementStatus FIRM
+    $repeater setDoNotTouch 1
+    $inner setDoNotTouch 1
+    $outer setDoNotTouch 1
+    incr repeaters
+}
+utl::info FLW 949 [format "%d row 1 tag outputs repeated in %d channel rows, at most %.2f um beside their slice pins." \
+    $repeaters [llength $channel_rows] [expr {$worst / double($dbu)}]]

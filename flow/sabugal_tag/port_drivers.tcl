@@ -1,12 +1,10 @@
 # PORT BUFFERS OF THE OTHER PORTS
-# The flow gives each port a buffer before global placement (buffer_ports).
-# In top-route-5 repair later removed those of the scan outputs and drove
-# the ports from buffers up to 180 um inside the die, and global placement
-# had left others up to 70 um from their pins: 0.48 ns of slew at
-# scan_out[29]. Each such buffer now moves to its pin and is kept from
-# repair, which then buffers the long net inside the die, between cells.
-# The tag ports have buffers of their own in the south band
-# (port_buffers.tcl), and the clock ports feed the trees.
+# In top-route-5 repair removed the scan outputs' port buffers and drove the
+# ports from buffers up to 180 um inside the die (0.48 ns of slew at
+# scan_out[29]). Before the first repair each port buffer now moves to its
+# pin, and timing repair removes no buffer (SKIP_BUFFER_REMOVAL), so the long
+# net lies inside the die, where repair can buffer it. Marked dont_touch
+# instead, they stopped repair_design at a net ending on one (RSZ-3006).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set kept 0
@@ -29,9 +27,6 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max([$box yCenter] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     incr kept
 }
-utl::info FLW 948 "$kept port buffers moved to their pins and kept; [llength $unbuffered] signal ports without a buffer of their own: [lrange $unbuffered 0 9]"
-
-source $::env(FLOW_LIB)/connect_supplies.tcl
+utl::info FLW 948 "$kept port buffers moved to their pins; [llength $unbuffered] signal ports without a buffer of their own: [lrange $unbuffered 0 9]"
