@@ -33,6 +33,7 @@ final-cells: final
 	grep -E '^ +[0-9]+ cells' $(FINAL_TREE)/cells.txt
 
 final-model:
+	command -v rumur > /dev/null || (apt-get update -q && apt-get install -y -q rumur)
 	python3 model/test_model_final.py
 	bash model/run_models_final.sh
 
@@ -51,7 +52,7 @@ final-bench: final
 		$(MAKE) -s -C $(FINAL_TREE)/bench_$$variant -f Vsabugal_tag_tb.mk -j2 OPT_FAST=-O0 OPT_GLOBAL=-O0 >> $(FINAL_TREE)/bench_$$variant.log 2>&1 || exit 1; \
 	done
 	cd $(FINAL_TREE) && status=0; \
-	for test in final final_resets final_workload final_decay; do \
+	for test in final final_resets final_workload final_decay final_meet final_threshold final_control final_lastway final_queue final_uncorrectable; do \
 		bench=bench_plain; [ $$test = final_decay ] && bench=bench_preset; \
 		$$bench/bench +test=$$test +seed=$(FINAL_SEED) > $$test.log 2>&1; \
 		echo "$$test: $$(grep -E 'BENCH (PASS|FAIL)' $$test.log || echo 'no verdict')"; \

@@ -19,7 +19,7 @@
    endfunction
  
    // Match every response of a set to its own transaction, keeping each
-@@ -4445,6 +4448,7 @@
+@@ -4456,6 +4459,7 @@
      check_counts(8'hFF);
    endtask
  
@@ -27,7 +27,7 @@
  
    // MAIN SEQUENCE
  
-@@ -4464,6 +4468,10 @@
+@@ -4475,6 +4479,16 @@
        "corners": test_corners();
        "scrub_pass": test_scrub_pass();
        "scrub_wrap": test_scrub_wrap();
@@ -35,6 +35,12 @@
 +      "final_resets": test_final_resets();
 +      "final_decay": test_final_decay();
 +      "final_workload": test_final_workload();
++      "final_meet": test_final_meet();
++      "final_threshold": test_final_threshold();
++      "final_control": test_final_control();
++      "final_lastway": test_final_lastway();
++      "final_queue": test_final_queue();
++      "final_uncorrectable": test_final_uncorrectable();
        default: begin
          $display("ERROR: unknown test %s", test_name);
          $display("BENCH FAIL");
