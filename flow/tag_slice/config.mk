@@ -65,6 +65,14 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 
 export PLACE_DENSITY = 0.60
+
+# The final revision's walk marks every in-flight entry's retired bits from
+# one signal. Placement repair drove its 142 loads from one BUFx24, global
+# routing estimated the net within its limits, and the routed net, a chain
+# across the table on thin metal, gave 0.53 ns of slew and -116 ps of setup
+# (final slice, first build). Repair holds fanout to 24 there.
+export MAX_FANOUT = $(if $(filter final,$(FLOW_VARIANT)),24)
+export PRE_RESIZE_TCL = $(FLOW_LIB)/max_fanout.tcl
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
