@@ -31,6 +31,51 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
+# TAG PORT BUFFERS
+# The tag nets are kept from repair (port_buffers.tcl). Where a port buffer
+# or a row 1 repeater still leaves a load over the slew limit, it takes its
+# SLVT twin, and in a second round the next size up, which detailed
+# placement legalizes beside its place.
+proc kept_slew_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set inst [get_name [get_cells -of_objects $driver]]
+            if {[string match port_buffer_* $inst] || [string match tag_repeater_* $inst]} {
+                dict set drivers $inst 1
+            }
+        }
+    }
+    return [dict keys $drivers]
+}
+foreach {round pattern replacement} {1 {_ASAP7_75t_[RL]$} _ASAP7_75t_SL 2 {^BUFx(2|4)_} BUFx6f_} {
+    set swapped 0
+    foreach name [kept_slew_drivers] {
+        set inst [$block findInst $name]
+        set master_name [[$inst getMaster] getName]
+        set new_name [regsub $pattern $master_name $replacement]
+        set master [[ord::get_db] findMaster $new_name]
+        if {$new_name eq $master_name || $master eq "NULL"} {
+            continue
+        }
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch 1
+        incr swapped
+    }
+    utl::info FLW 962 "Tag port buffers, round $round: $swapped swapped."
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
