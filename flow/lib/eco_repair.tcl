@@ -193,10 +193,9 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # FILL
+# The final report extracts and times the result. An estimate here from
+# the incremental global routes stopped a run at a net that the ECO had
+# added ("key not known in dictionary", final-slice-2).
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
