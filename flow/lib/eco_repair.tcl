@@ -83,6 +83,12 @@ set_dont_touch [get_nets -quiet -hierarchical clktrunk_*]
 # New nets carry no extracted parasitics, so the new buffers are sized
 # without their wires (EST-0027); the margins leave room for them.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+# Setup misses that the threshold-voltage swaps could not mend are sized
+# here where the level asks for it (the final top, whose slices' views
+# changed after its placement).
+if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100
 
 # LEGALIZE

@@ -126,3 +126,5 @@ export ECO_HOLD_MARGIN = 5
 # Slew and capacitance margin in % for that repair, since the new nets are
 # sized without extracted wires.
 export ECO_SLEW_MARGIN = 10
+# The ECO also sizes for setup (eco_repair.tcl).
+export ECO_SETUP_REPAIR = 1
