@@ -261,7 +261,13 @@ Revisions
 ---------
 
 The final revision is built into the base's outline, pins and slice
-placement, with the same clock targets. ``scripts/compare_revisions.tcl``
+placement, with the same clock targets. Its slice is a fresh build of the
+patched RTL in the base slice's floorplan. Its top is a fresh build too,
+not an ECO on the base top, because the top's netlist changes as well (the
+revision field of the identification register reads 2) and the slices'
+timing views change with their logic. The same floorplan scripts give the
+same outline, pins and slice placement, which the sign-off configuration's
+``[frozen]`` table and the comparison script hold. ``scripts/compare_revisions.tcl``
 holds the two revisions' databases to identical die and core areas, pins
 (names, shapes, layers and order along each edge) and, at the top, slice
 placement, and holds each revision's flat insertion and skew to 600 ps and

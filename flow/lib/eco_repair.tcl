@@ -76,6 +76,64 @@ foreach {round pattern replacement} {1 {_ASAP7_75t_[RL]$} _ASAP7_75t_SL 2 {^BUFx
     utl::info FLW 962 "Tag port buffers, round $round: $swapped swapped."
 }
 
+# CLOCK LEAVES
+# A register far from its leaf buffer gets its clock over a long wire. In
+# top-route-6 two gated registers of u_cfg_bridge, 59 and 74 um from their
+# leaf buffer, saw 63 ps of clock slew at TT against 60. Where the level
+# sets CLOCK_LEAF_REACH, registers farther than that many um from their
+# leaf's driver get a buffer of their own at their centre, before the hold
+# repair below.
+if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
+    set reach [expr {round($::env(CLOCK_LEAF_REACH) * [$block getDbUnitsPerMicron])}]
+    set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [string match clktrunk_* [$net getName]]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                lappend far $iterm
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm $far {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set buffer [odb::dbInst_create $block $leaf_master clkleaf_buffer_$split]
+        set leaf [odb::dbNet_create $block clkleaf_net_$split]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 963 "Clock leaf [$net getName]: [llength $far] registers beyond $::env(CLOCK_LEAF_REACH) um, buffer clkleaf_buffer_$split."
+        incr split
+    }
+    global_connect
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental

@@ -126,5 +126,7 @@ export ECO_HOLD_MARGIN = 5
 # Slew and capacitance margin in % for that repair, since the new nets are
 # sized without extracted wires.
 export ECO_SLEW_MARGIN = 10
-# The ECO also sizes for setup (eco_repair.tcl).
+# The ECO also sizes for setup, and gives registers more than 55 um from
+# their clock leaf's driver a buffer of their own (eco_repair.tcl).
 export ECO_SETUP_REPAIR = 1
+export CLOCK_LEAF_REACH = 55
