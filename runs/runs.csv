@@ -38,3 +38,8 @@ top-grt-2a,2026-12-21,1906ef7,sabugal_tag,global route (failed: GRT-0116; early 
 top-grt-2,2026-12-21,5200272,sabugal_tag,global route (early slice views),-54.6,-54.6,15.0,0,-,-,-,-
 top-route-5,2026-12-21,5200272,sabugal_tag,GDS (VT ECO 89 swaps; hold/slew ECO 61 buffers),-36.8,-36.8,5.8,0,3,2984,-,22278
 top-signoff-5,2026-12-21,12d03ad,sabugal_tag,sign-off (FAIL),6.3,0.0,1.0,0,9,2984,-,22278
+final-slice-1,2026-12-21,c140c15,tag_slice (final),routed (stopped: setup -115.8 ps on one 142-load net),-82.7,-4612.5,6.7,0,0,-,-,-
+final-slice-2,2026-12-21,1be1b3f,tag_slice (final),GDS (VT ECO; hold/slew ECO 4 buffers),3.8,0.0,6.3,0,0,6942,50.8,48572
+final-slice-signoff-1,2026-12-21,2863f8e,tag_slice (final),sign-off (PASS),3.8,0.0,6.3,0,0,6942,50.8,48572
+top-route-6,2026-12-21,15b9e1c,sabugal_tag,GDS (row 1 repeaters; VT ECO 79 swaps; hold/slew ECO 56 buffers),16.6,0.0,-,0,0,3154,-,23688
+top-signoff-6,2026-12-21,5b758d1,sabugal_tag,sign-off (FAIL: clock slew 2 pins; 1 slew pin),13.7,0.0,5.2,0,0,3154,-,23688
