@@ -20,8 +20,9 @@ ci-early: ci-flow synth-sabugal_tag
 	$(SIGNOFF) run signoff/tag_slice.toml --early $(call results,tag_slice)/3_3_place_gp.odb --out $(ci_out)/tag_slice_early
 	$(SIGNOFF) run signoff/sabugal_tag.toml -D slice_netlist=rtl/tag_slice.v --early $(call results,sabugal_tag)/1_2_yosys.v --out $(ci_out)/sabugal_tag_early
 
-# The function checks and the flow run side by side.
-ci: model-test
+# The function checks and the flow run side by side, after the final
+# revision's tree and the check of its generated configurations.
+ci: model-test final
 	$(MAKE) --no-print-directory -j2 ci-function ci-early
 
 vectors:
