@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
         }
     } elseif {[$master isCore]} {
         set kind cell
-        if {[string match port_buffer_* [$inst getName]]} {
+        if {[string match port_buffer_* [$inst getName]] || [string match tag_repeater_* [$inst getName]]} {
             set kind port_buffer
         } elseif {[string match clktrunk_* [$inst getName]]} {
             set kind trunk
