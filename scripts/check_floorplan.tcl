@@ -54,7 +54,8 @@ switch $design {
     tag_slice {
         set outline {149 110}
         set top_layer M6
-        set utilization_target 50.0
+        # 50% in the base revision and 54% in the final one.
+        set utilization_target [expr {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "final" ? 54.0 : 50.0}]
     }
     sabugal_tag {
         set outline {656 268}
