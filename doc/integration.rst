@@ -276,9 +276,14 @@ placement, and holds each revision's flat insertion and skew to 600 ps and
 Not signed off
 --------------
 
-The block is not signed off. Every measured figure for it is in the README,
-table Targets and results, and these notes quote none. The top's figures in
-that table were taken on a routed top of 656.1 x 260.28 um, before the south
-band was widened for the tag port buffers.
+The block is not signed off as a whole. The sign-off verdict of each level
+and revision, and every measured figure, are in the README, table Targets
+and results, with the run that gave it; these notes quote none. Flat timing
+over both levels, which each level's sign-off does not judge, misses its
+insertion and skew limits in both revisions, and shows setup and hold
+misses on the fill paths from the north-band arbiter into ``u_slice3``,
+where the slice's timing views are more generous than the flat netlists.
+Integration must not rely on the 600 ps insertion or the 100 ps skew until
+that item is closed.
 
 **Open items are listed in the README, section Status.**

@@ -43,3 +43,5 @@ final-slice-2,2026-12-21,1be1b3f,tag_slice (final),GDS (VT ECO; hold/slew ECO 4 
 final-slice-signoff-1,2026-12-21,2863f8e,tag_slice (final),sign-off (PASS),3.8,0.0,6.3,0,0,6942,50.8,48572
 top-route-6,2026-12-21,15b9e1c,sabugal_tag,GDS (row 1 repeaters; VT ECO 79 swaps; hold/slew ECO 56 buffers),16.6,0.0,-,0,0,3154,-,23688
 top-signoff-6,2026-12-21,5b758d1,sabugal_tag,sign-off (FAIL: clock slew 2 pins; 1 slew pin),13.7,0.0,5.2,0,0,3154,-,23688
+final-top-1,2026-12-21,2863f8e,sabugal_tag (final),GDS (two ECO rounds: 123 swaps; 53 buffers; setup sizing; 5 clock leaves),-3.9,-3.9,-,0,0,-,-,23811
+top-route-6b,2026-12-22,fc3f08a,sabugal_tag,GDS (second ECO round on top-route-6: 5 clock leaves; 1 repeater swapped),21.4,0.0,-,0,0,-,-,-
