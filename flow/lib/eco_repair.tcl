@@ -31,6 +31,13 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
+# Every edit below happens inside one incremental global routing session, so
+# that the router routes each net that an edit creates or changes. Clock
+# leaves split before the session began were left without routes and open
+# (top-route-6b).
+remove_fillers
+global_route -start_incremental
+
 # TAG PORT BUFFERS
 # The tag nets are kept from repair (port_buffers.tcl). Where a port buffer
 # or a row 1 repeater still leaves a load over the slew limit, it takes its
@@ -135,8 +142,6 @@ if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
 }
 
 # REPAIR
-remove_fillers
-global_route -start_incremental
 set_dont_touch [get_nets -quiet -hierarchical clktrunk_*]
 # New nets carry no extracted parasitics, so the new buffers are sized
 # without their wires (EST-0027); the margins leave room for them.
@@ -204,6 +209,17 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} &&
         (![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]])} {
         dict set changed $name $net
+    }
+}
+# Nets left without a route by an earlier round are routed again too. A pin
+# of each is connected again, which marks the net for the global router.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set changed [$net getName] $net
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
     }
 }
 foreach net [dict values $changed] {
