@@ -121,8 +121,9 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 # the routed database (flow/lib/eco_vt.tcl), with this margin in ps.
 export ECO_SETUP_MARGIN = 10
 # Hold left after routing is repaired on the routed database with this
-# margin in ps (flow/lib/eco_repair.tcl).
-export ECO_HOLD_MARGIN = 5
+# margin in ps (flow/lib/eco_repair.tcl). With 5 ps, sign-off still found
+# -6.1 ps at FF on bm_req_ready to the arbiter's fill_ready_reg (final-top-1).
+export ECO_HOLD_MARGIN = 15
 # Slew and capacitance margin in % for that repair, since the new nets are
 # sized without extracted wires.
 export ECO_SLEW_MARGIN = 10
