@@ -1,0 +1,49 @@
+top-eco-rounds: further ECO rounds on both tops
+===============================================
+
+After top-signoff-6 (base) and final-top-1, the routed databases of both
+tops took two more rounds of the routed-database ECO
+(``flow/lib/eco_repair.tcl``), each followed by the final report and GDS.
+
+Round 2 (commit fc3f08a)
+------------------------
+
+The ECO gave registers more than 55 um from their clock leaf's driver a
+buffer of their own (five leaves in each top, among them the two gated
+``u_cfg_bridge`` registers of the clock slew miss) and swapped one more
+repeater to its SLVT twin. The sign-off runs of the base top after it
+passed clocks (16 of 16), electrical (13 of 13) and slack (36 of 36), and
+failed LVS and parasitics on two open nets in each top::
+
+    fail opens: 2 of 29364 nets open: clkleaf_net_0 (u_bm_arbiter.u_output.out_data_reg[46]$_DFFE_PP_/CLK
+        on M1 at 316.278 257.260 um does not reach clkleaf_buffer_0/Y), clkleaf_net_2 (...)
+
+The leaf buffers had been added before the ECO's incremental global routing
+session began, so the router never saw their nets. The final top also
+missed setup by 3.9 ps at ``u_slice3/fill_ready`` and hold by 6.1 ps at FF
+on ``bm_req_ready`` to ``u_bm_arbiter.fill_ready_reg[5]``, where the ECO's
+5 ps hold margin was not enough. These runs were stopped once the cause was
+known, and their figures are not kept.
+
+Both own flat timing runs after this round:
+
+================================== ============ ============
+figure (SS unless noted)           base         final
+================================== ============ ============
+insertion, latest register         623.7 ps     629.8 ps
+skew (late)                        134.6 ps     111.1 ps
+trunk to the slice pins            353.5 to     347.5 to
+                                   364.4 ps     370.9 ps
+setup over both levels             -22.4 ps     -44.1 ps
+hold over both levels, FF          +3.7 ps      -14.7 ps
+================================== ============ ============
+
+The clock-leaf buffers add about 22 ps to the registers they serve, which
+raised the flat insertion of the base top from 601.5 to 623.7 ps.
+
+Round 3 (commits 00acf9b and 9090870)
+--------------------------------------
+
+Every edit of the ECO now happens inside one incremental global routing
+session, nets left without a route are routed again, and the top's ECO
+repairs hold with a 15 ps margin.
