@@ -53,6 +53,31 @@ for {set round 0} {$round < 10} {incr round} {
     }
 }
 
+# LAUNCH REGISTERS
+# Where the level allows it (ECO_VT_REGISTERS), a path that is still short
+# once its logic is SLVT gets an SLVT launch register, which shortens
+# clock-to-output and leaves the clock tree as it is.
+if {[info exists ::env(ECO_VT_REGISTERS)] && $::env(ECO_VT_REGISTERS)} {
+    set register_swaps 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        set start [get_cells -quiet -of_objects [get_property [lindex [get_property $path points] 0] pin]]
+        if {$start eq ""} {
+            continue
+        }
+        set inst [$block findInst [get_full_name $start]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential]
+            || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+            continue
+        }
+        set twin [[ord::get_db] findMaster ${stem}SL]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr register_swaps
+        }
+    }
+    utl::info FLW 964 "Launch registers swapped: $register_swaps."
+}
+
 # Every change must be a swap between flavours of one cell, with the same
 # size and the same location.
 set swapped 0

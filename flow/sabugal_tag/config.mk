@@ -120,6 +120,8 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 # Setup misses left after routing are mended by threshold-voltage swaps on
 # the routed database (flow/lib/eco_vt.tcl), with this margin in ps.
 export ECO_SETUP_MARGIN = 10
+# and, for a path still short after that, by an SLVT launch register.
+export ECO_VT_REGISTERS = 1
 # Hold left after routing is repaired on the routed database with this
 # margin in ps (flow/lib/eco_repair.tcl). With 5 ps, sign-off still found
 # -6.1 ps at FF on bm_req_ready to the arbiter's fill_ready_reg (final-top-1).
