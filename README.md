@@ -26,11 +26,17 @@ slice (`slice-route-4`), with its two SRAMs in darker blue.
 
 Base slice: sign-off run `slice-signoff-3` (SIGNOFF PASS) on `slice-route-4`,
 commit `b5bf44d`. Final slice: `final-slice-signoff-1` (SIGNOFF PASS) on
-`final-slice-2`, commit `2863f8e`. Base top: `top-signoff-6` (SIGNOFF FAIL,
-two small misses) on `top-route-6`, commit `5b758d1`; the own checks ran on
-the same database. The final top and a further ECO round of the base top
-are in sign-off as this is written (see Status). Runs are listed in
-[runs/runs.csv](runs/runs.csv), each with a record in runs/.
+`final-slice-2`, commit `2863f8e`. Base top: `top-signoff-6` (SIGNOFF FAIL on two
+small misses) on `top-route-6`, commit `5b758d1`, and the partial sign-off of
+its second ECO round. Final top: the partial sign-off of `final-top-1` after
+its second ECO round. Both tops' sign-off runs after a third ECO round
+(`top-signoff-7`, `final-top-signoff-1`) were running when this README was
+written. Flat timing (`make flat-timing`), the trunk and
+floorplan checks, scan shift, SLVT share and the revision comparison ran on
+the databases of the second ECO round of each top (runs/top-eco-rounds.rst),
+and the floorplan check, scan shift and SLVT share of the final slice on
+`final-slice-2`. Runs are listed in [runs/runs.csv](runs/runs.csv), each with
+a record in runs/.
 
 | target | limit | base | final | state |
 |---|---|---|---|---|
@@ -39,53 +45,68 @@ are in sign-off as this is written (see Status). Runs are listed in
 | RTL coverage, slice run (lines, branches) | at least 90% | 99.3%, 98.1% | 99.3%, 98.2% | met |
 | mutants caught, slice (all, control) | as sign-off asks | 93.3%, 95.0% | 93.3%, 95.0% | met |
 | slice setup and hold, SS/TT/FF | 0 ps | +11.7 ps, +10.3 ps | +3.8 ps, +6.3 ps | met |
-| slice utilization (cells over core less SRAMs) | 50% base, 54% final | 49.4% | 50.8% | base met; final below plan, since the patch adds 3% of cells, not 8% |
+| slice utilization (cells over core less SRAMs) | 50% base, 54% final | 49.4% | 50.8% | met |
 | slice outline and pins | 16,420 um2; final as base | 16,418 um2 | 16,418 um2; `[frozen]` pins, order, outline: 0 changes | met |
 | slice clock tree at SS (arrival, skew) | 240 ps | 209.6 ps, 21.6 ps | 208.4 ps, 26.0 ps | met |
 | slice static IR drop | 1% | 0.86% | 0.56% | met |
 | slice DRC, LVS, router | none | clean | clean | met |
-| top setup and hold, func and shift, SS/TT/FF | 0 ps | +13.7 ps, +5.2 ps | in sign-off | base met |
-| top clock slew at TT | 60 ps | 63.3 ps on 2 gated registers | in sign-off | base missed |
-| top slew and capacitance | Liberty and 320 ps | 1 pin at 324 ps | in sign-off | base missed |
-| top DRC, LVS, router, grid | none | clean | in sign-off | base met |
-| top static IR drop | 2% | 1.53% | in sign-off | base met |
-| top power, TT | no limit of its own | 301.6 mW | in sign-off | - |
-| insertion and skew over both levels (flat, SS) | 600 ps, 100 ps | 601.5 ps, 112.5 ps | not yet run | missed |
-| flat setup over both levels, SS | 0 ps | -22.4 ps at `u_slice3/u_out.fill_set[6]` | not yet run | missed |
-| top clock trunk to the slice pins (flat, SS) | 280 ps | 353.5 to 364.4 ps | not yet run | missed |
-| scan shift through every chain | all | 4 of 4 (slice), 36 of 36 (top) | not yet run | base met |
-| four-state reset check | no unknown control output | passes | not yet run | base met |
-| SLVT share | at most 35% | slice 11.1%, top 8.3% | not yet run | base met |
-| top outline | at most 176,100 um2, near 2.5:1 | 656.1 x 268.38 um, 176,084 um2 | same floorplan scripts, `[frozen]` in its configuration | met |
+| top setup and hold, func and shift, SS/TT/FF | 0 ps | +13.7 ps, +5.2 ps (top-signoff-6) | setup -3.9 ps, hold -6.1 ps at FF (second ECO round, run stopped) | base met |
+| top clock slew at TT | 60 ps | 63.3 ps on 2 gated registers (top-signoff-6); passes after the second ECO round | passes (second ECO round) | see Status |
+| top slew and capacitance | Liberty and 320 ps | 1 pin at 324 ps (top-signoff-6); passes after the second ECO round | passes (second ECO round) | see Status |
+| top DRC, LVS, router, grid | none | clean (top-signoff-6) | - | base met |
+| top static IR drop | 2% | 1.53% | - | base met |
+| top power, TT | no limit of its own | 301.6 mW | - | - |
+| insertion and skew over both levels (flat, SS) | 600 ps, 100 ps | 623.7 ps, 134.6 ps | 629.8 ps, 111.1 ps | missed |
+| setup and hold over both levels (flat) | 0 ps | setup -22.4 ps (SS), hold +3.7 ps (FF) | setup -44.1 ps (SS), hold -14.7 ps (FF) | missed |
+| top clock trunk to the slice pins (flat, SS) | 280 ps | 353.5 to 364.4 ps | 347.5 to 370.9 ps | missed |
+| scan shift through every chain | all | 4 of 4 (slice), 36 of 36 (top) | 4 of 4, 36 of 36 | met |
+| four-state reset check | no unknown control output | passes | passes | met |
+| SLVT share | at most 35% | slice 11.1%, top 8.4% | slice 11.2%, top 8.4% | met |
+| floorplan check at the final database | passes | passes | passes | met |
+| revision comparison (outline, pins and their order, slice placement) | identical | - | identical at both levels | met |
+| top outline | at most 176,100 um2, near 2.5:1 | 656.1 x 268.38 um, 176,084 um2 | same | met |
+
+The revision comparison (`make compare-revisions`) also holds each
+revision's flat insertion and skew, and fails on those four figures alone.
 
 ## Status
 
 The block is **not signed off**, and release 1.0 is not made.
 
-- `tag_slice`, base: SIGNOFF PASS (`slice-signoff-3`).
-- `tag_slice`, final: SIGNOFF PASS (`final-slice-signoff-1`), in the base
-  outline and pins.
-- `sabugal_tag`, base: SIGNOFF FAIL in `top-signoff-6`, on clock slew at
-  TT (63.3 ps on two gated registers of `u_cfg_bridge`, 59 and 74 um from
-  their leaf buffer) and one pin over the slew limit (324 ps at a row 1
-  band buffer). Everything else passes, grid, IR, router, DRC and LVS
-  included. A further ECO round gives such registers a leaf buffer of their
-  own and swaps the band buffer's repeater; its sign-off is running.
-- `sabugal_tag`, final: built in the base's floorplan, its ECOs done; its
-  sign-off is running.
+| level and revision | last complete sign-off | verdict |
+|---|---|---|
+| `tag_slice`, base | `slice-signoff-3` | SIGNOFF PASS |
+| `tag_slice`, final | `final-slice-signoff-1` | SIGNOFF PASS |
+| `sabugal_tag`, base | `top-signoff-6` | SIGNOFF FAIL: clock slew 63.3 ps at TT on two gated registers, one pin at 324 ps of slew |
+| `sabugal_tag`, final | none | - |
+
+After `top-signoff-6` both tops took two more ECO rounds
+(runs/top-eco-rounds.rst). The second gave far registers a clock leaf
+buffer of their own, after which the base top's sign-off passed clocks,
+electrical and slack, but left those buffers' nets unrouted (LVS opens).
+The third routes every net that an edit touches and repairs hold with a
+15 ps margin, and the final top's threshold-voltage ECO also swaps a launch
+register on its last short path. The sign-off runs after the third round
+were not finished when this was written.
 
 Open:
 
-- Flat insertion over both levels at SS: 601.5 ps against 600, skew
-  112.5 ps against 100, and flat setup -22.4 ps at
-  `u_slice3/u_out.fill_set[6]` (top-route-6), where the slice's timing view
-  gives the pin 22 ps more room than the flat netlist. The trunk reaches the
-  slice pins in 353.5 to 364.4 ps against its 280 ps budget. Five trunk
-  structures have missed the budget; the trunk check fails on node nets
-  below M6 and 9.1% apart in length. Both rows are in
+- Flat timing over both levels, at SS: insertion 623.7 ps (base) and
+  629.8 ps (final) against 600, skew 134.6 and 111.1 ps against 100, setup
+  -22.4 and -44.1 ps, and at FF hold -14.7 ps in the final, all on the
+  fill paths from the north-band arbiter into `u_slice3`, where the slice's
+  timing views give more room than the flat netlists. The trunk reaches the
+  slice pins in 347 to 371 ps against its 280 ps budget; five trunk
+  structures have missed it, and the trunk check fails (node nets below M6,
+  branches 9 to 11% apart). Both rows are in
   [signoff/pending](signoff/pending).
-- The final revision's own checks, hand-off views (`make views`), the
-  revision comparison (`make compare-revisions`) and release 1.0.
+- The final top's path from the arbiter's `fill_ready_reg[3]` to
+  `u_slice3/fill_ready`: the final slice takes 140 ps more behind that pin
+  than the base, and the top, placed with the base slice's views, spends
+  409 ps against the 200 ps that the specification gives it
+  (runs/final-top-1.rst).
+- Hand-off views (`make views`) have not been written from signed-off
+  databases, and release 1.0 is not made.
 - `make signoff` has not been run from a clean checkout to the end; its
   steps were run one by one.
 - Mutants: slice 28 of 30 and top 27 of 30 killed (runs/mutants-3.rst).
@@ -93,24 +114,31 @@ Open:
 Closed in this work:
 
 - Top: tag port buffers in the south band and a repeater in the row
-  channel under each row 1 tag output; port buffers of the other ports at
-  their pins; the `hclk` logic held in the fabric region after the tree
-  and the ECO (floorplan check passes at the final database); the ECO on
-  the routed database uses the flow's cells, sizes for setup, mends tag
-  port buffers and far clock leaves, and routes nets with violations again.
-  Router, DRC, LVS, grid and IR now pass at the top.
-- Final revision: the patch (`eco/`), its make targets (`make final`,
-  `make final-bench`, `make final-model`), directed cases for every rule
-  of the specification's Revisions section (runs/final-slice-2.rst lists
-  the bench), the final slice signed off, the final top built in the base
-  floorplan, sign-off configurations derived from the base's with
-  `[frozen]` tables (`eco/final_configs.py`), hand-off views (`views.mk`)
-  and a summary target.
+  channel under each of the 1,220 row 1 tag outputs; port buffers of the
+  other ports at their pins; the `hclk` logic held in the fabric region
+  after the tree and the ECO; an ECO on the routed database that uses the
+  flow's cells, sizes for setup, mends tag port buffers and far clock
+  leaves, and routes nets with violations again. Router, DRC, LVS, grid
+  (1.53% IR drop) and the floorplan check at the final database pass at
+  the top (`top-signoff-6`).
+- Final revision: the patch in eco/, built by make into build/final
+  (`make final`), directed cases for each rule of the specification's
+  Revisions section, run in sign-off's bench after `corners`; the final
+  slice signed off in the base outline (`[frozen]` pins, pin order and
+  outline unchanged); the final top built in the base floorplan
+  (doc/integration.rst says why it is a fresh build); both revisions'
+  databases identical in outline, pins and slice placement
+  (`make compare-revisions`); sign-off configurations derived from the
+  base's (`eco/final_configs.py`); the hand-off views target (`views.mk`)
+  and a summary at the end of `make signoff`.
+- Own checks of the final revision: floorplan check, scan shift (4 of 4,
+  36 of 36), four-state reset check and SLVT share pass.
 
 RTL freeze: the RTL in `rtl/` was frozen at commit `2bed0dc`. Two changes
 came after it, each for a reason from the review of the first full pass
 (doc/design_review.rst, FP3 and FP4): the scrub rate floor (`d4ee367`) and
-the arbiter's north-band stage (`ad4f40f`).
+the arbiter's north-band stage (`ad4f40f`). The final revision's change is
+`eco/predictive_retirement.patch`.
 
 ## Layout of the repository
 
