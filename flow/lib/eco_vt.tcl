@@ -35,7 +35,7 @@ for {set round 0} {$round < 10} {incr round} {
             if {$cell eq ""} {
                 continue
             }
-            set inst [$block findInst [get_full_name $cell]]
+            set inst [sta::sta_to_db_inst $cell]
             if {$inst eq "NULL" || [[$inst getMaster] isSequential]
                 || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
                 continue
@@ -60,11 +60,12 @@ for {set round 0} {$round < 10} {incr round} {
 if {[info exists ::env(ECO_VT_REGISTERS)] && $::env(ECO_VT_REGISTERS)} {
     set register_swaps 0
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-        set start [get_cells -quiet -of_objects [get_property [lindex [get_property $path points] 0] pin]]
+        set start [get_cells -quiet -of_objects [get_property $path startpoint]]
         if {$start eq ""} {
             continue
         }
-        set inst [$block findInst [get_full_name $start]]
+        # Names with brackets are escaped in the database.
+        set inst [sta::sta_to_db_inst $start]
         if {$inst eq "NULL" || ![[$inst getMaster] isSequential]
             || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
             continue
