@@ -47,3 +47,20 @@ Round 3 (commits 00acf9b and 9090870)
 Every edit of the ECO now happens inside one incremental global routing
 session, nets left without a route are routed again, and the top's ECO
 repairs hold with a 15 ps margin.
+
+================================== ============ ============
+round 3                            base         final
+================================== ============ ============
+hold buffers (15 ps margin)        120          132
+nets routed again, violations left 259, 0       259, 0
+final report setup (SS)            +18.8 ps     -3.9 ps
+final report slew, cap, hold       none         none
+================================== ============ ============
+
+In the final top two paths from ``u_bm_arbiter.fill_ready_reg`` stayed
+3.9 ps short, and the threshold-voltage ECO had found no cell to swap on
+them: it looked cells up by their timing names, and the database escapes
+the brackets of register names. With the lookup mended, it gave both launch
+registers their SLVT twins (setup +11.3 ps, hold +12.5 ps in the flow's
+view). The sign-off runs after round 3 are top-signoff-7 (base) and
+final-top-signoff-1 (final).
