@@ -64,3 +64,15 @@ the brackets of register names. With the lookup mended, it gave both launch
 registers their SLVT twins (setup +11.3 ps, hold +12.5 ps in the flow's
 view). The sign-off runs after round 3 are top-signoff-7 (base) and
 final-top-signoff-1 (final).
+
+Open clock-leaf nets
+--------------------
+
+The sign-off runs after round 3 still find the two clock-leaf nets of each
+top open (``clkleaf_net_0`` and ``clkleaf_net_2`` in the base,
+``clkleaf_net_3`` and ``clkleaf_net_4`` in the final): the nets have no
+wire and no route guides, although round 3 marked them for the global
+router inside its session. A trial round on a copy of the base top's
+database (variant ``base2``, four threads), with the nets also marked as
+signal nets, ended with the router clean and the same two nets without a
+wire. The cause is not found; the change was not kept.

@@ -26,17 +26,15 @@ slice (`slice-route-4`), with its two SRAMs in darker blue.
 
 Base slice: sign-off run `slice-signoff-3` (SIGNOFF PASS) on `slice-route-4`,
 commit `b5bf44d`. Final slice: `final-slice-signoff-1` (SIGNOFF PASS) on
-`final-slice-2`, commit `2863f8e`. Base top: `top-signoff-6` (SIGNOFF FAIL on two
-small misses) on `top-route-6`, commit `5b758d1`, and the partial sign-off of
-its second ECO round. Final top: the partial sign-off of `final-top-1` after
-its second ECO round. Both tops' sign-off runs after a third ECO round
-(`top-signoff-7`, `final-top-signoff-1`) were running when this README was
-written. Flat timing (`make flat-timing`), the trunk and
-floorplan checks, scan shift, SLVT share and the revision comparison ran on
-the databases of the second ECO round of each top (runs/top-eco-rounds.rst),
-and the floorplan check, scan shift and SLVT share of the final slice on
-`final-slice-2`. Runs are listed in [runs/runs.csv](runs/runs.csv), each with
-a record in runs/.
+`final-slice-2`, commit `2863f8e`. Base top: `top-signoff-7` on `top-route-6`
+after its third ECO round (runs/top-eco-rounds.rst), flow at `9090870`.
+Final top: `final-top-signoff-1` on `final-top-1` after its third ECO round
+and the launch-register swaps, flow at `3e30121`. Both tops' runs fail only
+on two clock-leaf nets left unrouted by the ECO (see Status); the top
+figures below are from those runs. Flat timing (`make flat-timing`), the
+trunk check, scan shift, SLVT share and the revision comparison ran on the
+databases of the second ECO round of each top. Runs are listed in
+[runs/runs.csv](runs/runs.csv), each with a record in runs/.
 
 | target | limit | base | final | state |
 |---|---|---|---|---|
@@ -50,12 +48,14 @@ a record in runs/.
 | slice clock tree at SS (arrival, skew) | 240 ps | 209.6 ps, 21.6 ps | 208.4 ps, 26.0 ps | met |
 | slice static IR drop | 1% | 0.86% | 0.56% | met |
 | slice DRC, LVS, router | none | clean | clean | met |
-| top setup and hold, func and shift, SS/TT/FF | 0 ps | +13.7 ps, +5.2 ps (top-signoff-6) | setup -3.9 ps, hold -6.1 ps at FF (second ECO round, run stopped) | base met |
-| top clock slew at TT | 60 ps | 63.3 ps on 2 gated registers (top-signoff-6); passes after the second ECO round | passes (second ECO round) | see Status |
-| top slew and capacitance | Liberty and 320 ps | 1 pin at 324 ps (top-signoff-6); passes after the second ECO round | passes (second ECO round) | see Status |
-| top DRC, LVS, router, grid | none | clean (top-signoff-6) | - | base met |
-| top static IR drop | 2% | 1.53% | - | base met |
-| top power, TT | no limit of its own | 301.6 mW | - | - |
+| top setup and hold, func and shift, SS/TT/FF | 0 ps | @BSETUP@, @BHOLD@ | @FSETUP@, @FHOLD@ | met |
+| top clock slew at TT, port skew | 60 ps, 50 ps | passes | passes | met |
+| top slew, capacitance, port buffers | Liberty and 320 ps | passes | passes | met |
+| top DRC, router | none | @BDRC@; router: 2 open clock-leaf nets | @FDRC@; router: 2 open clock-leaf nets | missed |
+| top LVS, parasitics | every net connected and extracted | 2 open nets | 2 open nets | missed |
+| top grid and static IR drop | 2% | passes, @BIR@ | @FIR@ | met |
+| top power, TT | no limit of its own | @BPWR@ | @FPWR@ | - |
+| top equivalence, bench on netlists, gate-level runs, crossings | pass | pass | pass | met |
 | insertion and skew over both levels (flat, SS) | 600 ps, 100 ps | 623.7 ps, 134.6 ps | 629.8 ps, 111.1 ps | missed |
 | setup and hold over both levels (flat) | 0 ps | setup -22.4 ps (SS), hold +3.7 ps (FF) | setup -44.1 ps (SS), hold -14.7 ps (FF) | missed |
 | top clock trunk to the slice pins (flat, SS) | 280 ps | 353.5 to 364.4 ps | 347.5 to 370.9 ps | missed |
@@ -73,38 +73,41 @@ revision's flat insertion and skew, and fails on those four figures alone.
 
 The block is **not signed off**, and release 1.0 is not made.
 
-| level and revision | last complete sign-off | verdict |
+| level and revision | sign-off run | verdict |
 |---|---|---|
 | `tag_slice`, base | `slice-signoff-3` | SIGNOFF PASS |
 | `tag_slice`, final | `final-slice-signoff-1` | SIGNOFF PASS |
-| `sabugal_tag`, base | `top-signoff-6` | SIGNOFF FAIL: clock slew 63.3 ps at TT on two gated registers, one pin at 324 ps of slew |
-| `sabugal_tag`, final | none | - |
+| `sabugal_tag`, base | `top-signoff-7` | @BVERDICT@ |
+| `sabugal_tag`, final | `final-top-signoff-1` | @FVERDICT@ |
 
-After `top-signoff-6` both tops took two more ECO rounds
-(runs/top-eco-rounds.rst). The second gave far registers a clock leaf
-buffer of their own, after which the base top's sign-off passed clocks,
-electrical and slack, but left those buffers' nets unrouted (LVS opens).
-The third routes every net that an edit touches and repairs hold with a
-15 ps margin, and the final top's threshold-voltage ECO also swaps a launch
-register on its last short path. The sign-off runs after the third round
-were not finished when this was written.
+Both tops fail only where two nets of clock-leaf buffers, which the second
+ECO round added to mend clock slew, were never routed: the router check,
+LVS and the parasitics check each name those two nets in each top. The
+buffers were added before the ECO's incremental global routing session
+began. The third round moved every edit inside that session and marked
+nets without a route for the global router again, but the router still
+gave these two nets no route, and a trial round on a copy of the base top
+with the nets also marked as signal nets left them unrouted too. The cause
+is not found yet. Every other check of both tops passes in these
+runs, timing, clocks, slew, grid, IR and DRC included (see the table).
 
 Open:
 
-- Flat timing over both levels, at SS: insertion 623.7 ps (base) and
-  629.8 ps (final) against 600, skew 134.6 and 111.1 ps against 100, setup
-  -22.4 and -44.1 ps, and at FF hold -14.7 ps in the final, all on the
-  fill paths from the north-band arbiter into `u_slice3`, where the slice's
-  timing views give more room than the flat netlists. The trunk reaches the
+- Flat timing over both levels: insertion 623.7 ps (base) and 629.8 ps
+  (final) at SS against 600, and skew 134.6 and 111.1 ps against 100. The
+  flat run also finds setup -22.4 and -44.1 ps at SS and, in the final,
+  hold -14.7 ps at FF, on the fill paths from the north-band arbiter into
+  `u_slice3`, where the slice's timing views give more room than the flat
+  netlists. The trunk reaches the
   slice pins in 347 to 371 ps against its 280 ps budget; five trunk
   structures have missed it, and the trunk check fails (node nets below M6,
   branches 9 to 11% apart). Both rows are in
   [signoff/pending](signoff/pending).
 - The final top's path from the arbiter's `fill_ready_reg[3]` to
-  `u_slice3/fill_ready`: the final slice takes 140 ps more behind that pin
-  than the base, and the top, placed with the base slice's views, spends
-  409 ps against the 200 ps that the specification gives it
-  (runs/final-top-1.rst).
+  `u_slice3/fill_ready` passes sign-off only with SLVT launch registers:
+  the final slice takes 140 ps more behind that pin than the base, and the
+  top, placed with the base slice's views, spends 409 ps against the
+  200 ps that the specification gives it (runs/final-top-1.rst).
 - Hand-off views (`make views`) have not been written from signed-off
   databases, and release 1.0 is not made.
 - `make signoff` has not been run from a clean checkout to the end; its
