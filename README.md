@@ -48,13 +48,13 @@ databases of the second ECO round of each top. Runs are listed in
 | slice clock tree at SS (arrival, skew) | 240 ps | 209.6 ps, 21.6 ps | 208.4 ps, 26.0 ps | met |
 | slice static IR drop | 1% | 0.86% | 0.56% | met |
 | slice DRC, LVS, router | none | clean | clean | met |
-| top setup and hold, func and shift, SS/TT/FF | 0 ps | @BSETUP@, @BHOLD@ | @FSETUP@, @FHOLD@ | met |
+| top setup and hold, func and shift, SS/TT/FF | 0 ps | setup +10.5 ps, hold +10.6 ps | setup +21.6 ps, hold +0.3 ps | met |
 | top clock slew at TT, port skew | 60 ps, 50 ps | passes | passes | met |
 | top slew, capacitance, port buffers | Liberty and 320 ps | passes | passes | met |
-| top DRC, router | none | @BDRC@; router: 2 open clock-leaf nets | @FDRC@; router: 2 open clock-leaf nets | missed |
+| top DRC, router | none | DRC still running when this was written (clean in top-signoff-6); router: 2 open clock-leaf nets | DRC still running when this was written; router: 2 open clock-leaf nets | missed |
 | top LVS, parasitics | every net connected and extracted | 2 open nets | 2 open nets | missed |
-| top grid and static IR drop | 2% | passes, @BIR@ | @FIR@ | met |
-| top power, TT | no limit of its own | @BPWR@ | @FPWR@ | - |
+| top grid and static IR drop | 2% | passes, 1.53% | grid passes; IR still running when this was written | met |
+| top power, TT | no limit of its own | 301.6 mW (top-signoff-6) | not read | - |
 | top equivalence, bench on netlists, gate-level runs, crossings | pass | pass | pass | met |
 | insertion and skew over both levels (flat, SS) | 600 ps, 100 ps | 623.7 ps, 134.6 ps | 629.8 ps, 111.1 ps | missed |
 | setup and hold over both levels (flat) | 0 ps | setup -22.4 ps (SS), hold +3.7 ps (FF) | setup -44.1 ps (SS), hold -14.7 ps (FF) | missed |
@@ -77,8 +77,8 @@ The block is **not signed off**, and release 1.0 is not made.
 |---|---|---|
 | `tag_slice`, base | `slice-signoff-3` | SIGNOFF PASS |
 | `tag_slice`, final | `final-slice-signoff-1` | SIGNOFF PASS |
-| `sabugal_tag`, base | `top-signoff-7` | @BVERDICT@ |
-| `sabugal_tag`, final | `final-top-signoff-1` | @FVERDICT@ |
+| `sabugal_tag`, base | `top-signoff-7` | FAIL: router, LVS and parasitics (two open nets); DRC, levels and goals still running when this was written |
+| `sabugal_tag`, final | `final-top-signoff-1` | FAIL: LVS and parasitics (two open nets); router, DRC, IR, mutants, gate-level runs, levels and goals still running when this was written |
 
 Both tops fail only where two nets of clock-leaf buffers, which the second
 ECO round added to mend clock slew, were never routed: the router check,
