@@ -45,3 +45,5 @@ top-route-6,2026-12-21,15b9e1c,sabugal_tag,GDS (row 1 repeaters; VT ECO 79 swaps
 top-signoff-6,2026-12-21,5b758d1,sabugal_tag,sign-off (FAIL: clock slew 2 pins; 1 slew pin),13.7,0.0,5.2,0,0,3154,-,23688
 final-top-1,2026-12-21,2863f8e,sabugal_tag (final),GDS (two ECO rounds: 123 swaps; 53 buffers; setup sizing; 5 clock leaves),-3.9,-3.9,-,0,0,-,-,23811
 top-route-6b,2026-12-22,fc3f08a,sabugal_tag,GDS (second ECO round on top-route-6: 5 clock leaves; 1 repeater swapped),21.4,0.0,-,0,0,-,-,-
+top-signoff-7,2026-12-22,9090870,sabugal_tag,sign-off after the third ECO round (FAIL: two open clock-leaf nets),10.5,0.0,10.6,0,-,-,-,-
+final-top-signoff-1,2026-12-22,3e30121,sabugal_tag (final),sign-off after the third ECO round and launch-register swaps (FAIL: two open clock-leaf nets),21.6,0.0,0.3,0,-,-,-,-
