@@ -54,9 +54,9 @@ databases of the second ECO round of each top. Runs are listed in
 | top slew, capacitance, port buffers | Liberty and 320 ps | passes | passes | met |
 | top DRC, router | none | DRC still running when this was written (clean in top-signoff-6); router: 2 open clock-leaf nets | DRC still running when this was written; router: 2 open clock-leaf nets | missed |
 | top LVS, parasitics | every net connected and extracted | 2 open nets | 2 open nets | missed |
-| top grid and static IR drop | 2% | passes, 1.53% | grid passes; IR still running when this was written | met |
+| top grid and static IR drop | 2% | passes, 1.53% | passes, 1.54% | met |
 | top power, TT | no limit of its own | 301.6 mW (top-signoff-6) | not read | - |
-| top equivalence, bench on netlists, gate-level runs, crossings | pass | pass | equivalence, bench and crossings pass; gate-level runs still running when this was written | met |
+| top equivalence, bench on netlists, gate-level runs, crossings | pass | pass | pass | met |
 | insertion and skew over both levels (flat, SS) | 600 ps, 100 ps | 623.7 ps, 134.6 ps | 629.8 ps, 111.1 ps | missed |
 | setup and hold over both levels (flat) | 0 ps | setup -22.4 ps (SS), hold +3.7 ps (FF) | setup -44.1 ps (SS), hold -14.7 ps (FF) | missed |
 | top clock trunk to the slice pins (flat, SS) | 280 ps | 353.5 to 364.4 ps | 347.5 to 370.9 ps | missed |
@@ -79,7 +79,7 @@ The block is **not signed off**, and release 1.0 is not made.
 | `tag_slice`, base | `slice-signoff-3` | SIGNOFF PASS |
 | `tag_slice`, final | `final-slice-signoff-1` | SIGNOFF PASS |
 | `sabugal_tag`, base | `top-signoff-7` | FAIL: router, LVS and parasitics (two open nets); DRC, levels and goals still running when this was written |
-| `sabugal_tag`, final | `final-top-signoff-1` | FAIL: LVS and parasitics (two open nets); router, DRC, IR, mutants, gate-level runs, levels and goals still running when this was written |
+| `sabugal_tag`, final | `final-top-signoff-1` | FAIL: router, LVS and parasitics (two open nets); DRC, mutants, levels and goals still running when this was written |
 
 Both tops fail only where two nets of clock-leaf buffers, which the second
 ECO round added to mend clock slew, were never routed: the router check,
