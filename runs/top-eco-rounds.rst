@@ -76,3 +76,14 @@ router inside its session. A trial round on a copy of the base top's
 database (variant ``base2``, four threads), with the nets also marked as
 signal nets, ended with the router clean and the same two nets without a
 wire. The cause is not found; the change was not kept.
+
+Sign-off after round 3
+----------------------
+
+``top-signoff-7`` (base, ``signoff run signoff/sabugal_tag.toml -j 6
+--record``): SIGNOFF FAIL, 26 checks pass, DRC, IR (1.53%), clocks,
+electrical and slack (setup +10.5 ps, hold +10.6 ps) among them; router,
+LVS and parasitics fail on the two open clock-leaf nets only.
+``final-top-signoff-1`` (final) had passed every finished check but those
+three (IR 1.54%, setup +21.6 ps, hold +0.3 ps, frozen pins and outline)
+when this record was written; its DRC and mutants were still running.

@@ -52,7 +52,7 @@ databases of the second ECO round of each top. Runs are listed in
 | top setup and hold, func and shift, SS/TT/FF | 0 ps | setup +10.5 ps, hold +10.6 ps | setup +21.6 ps, hold +0.3 ps | met |
 | top clock slew at TT, port skew | 60 ps, 50 ps | passes | passes | met |
 | top slew, capacitance, port buffers | Liberty and 320 ps | passes | passes | met |
-| top DRC, router | none | DRC still running when this was written (clean in top-signoff-6); router: 2 open clock-leaf nets | DRC still running when this was written; router: 2 open clock-leaf nets | missed |
+| top DRC, router | none | DRC clean; router: 2 open clock-leaf nets | DRC still running when this was written; router: 2 open clock-leaf nets | missed |
 | top LVS, parasitics | every net connected and extracted | 2 open nets | 2 open nets | missed |
 | top grid and static IR drop | 2% | passes, 1.53% | passes, 1.54% | met |
 | top power, TT | no limit of its own | 301.6 mW (top-signoff-6) | not read | - |
@@ -78,7 +78,7 @@ The block is **not signed off**, and release 1.0 is not made.
 |---|---|---|
 | `tag_slice`, base | `slice-signoff-3` | SIGNOFF PASS |
 | `tag_slice`, final | `final-slice-signoff-1` | SIGNOFF PASS |
-| `sabugal_tag`, base | `top-signoff-7` | FAIL: router, LVS and parasitics (two open nets); DRC, levels and goals still running when this was written |
+| `sabugal_tag`, base | `top-signoff-7` | SIGNOFF FAIL: 26 checks pass; router, LVS and parasitics fail on two open nets |
 | `sabugal_tag`, final | `final-top-signoff-1` | FAIL: router, LVS and parasitics (two open nets); DRC, mutants, levels and goals still running when this was written |
 
 Both tops fail only where two nets of clock-leaf buffers, which the second
