@@ -79,7 +79,7 @@ The block is **not signed off**, and release 1.0 is not made.
 | `tag_slice`, base | `slice-signoff-3` | SIGNOFF PASS |
 | `tag_slice`, final | `final-slice-signoff-1` | SIGNOFF PASS |
 | `sabugal_tag`, base | `top-signoff-7` | SIGNOFF FAIL: 26 checks pass; router, LVS and parasitics fail on two open nets |
-| `sabugal_tag`, final | `final-top-signoff-1` | FAIL: router, LVS and parasitics (two open nets); DRC, mutants, levels and goals still running when this was written |
+| `sabugal_tag`, final | `final-top-signoff-1` | FAIL: router, LVS and parasitics (two open nets); every other finished check passes (mutants included); DRC, levels and goals still running when this was written |
 
 Both tops fail only where two nets of clock-leaf buffers, which the second
 ECO round added to mend clock slew, were never routed: the router check,
