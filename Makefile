@@ -83,14 +83,22 @@ place-sabugal_tag: synth-sabugal_tag slice-views
 	$(call orfs,sabugal_tag) place
 	$(MAKE) --no-print-directory $(call summary,sabugal_tag,3_place)
 
-# The top's routed database gets a second ECO after the swaps: hold, slew and
-# capacitance repair with the extracted parasitics, rerouting only the nets
-# that changed.
+# The top's routed database gets repair rounds after the swaps: hold, slew,
+# capacitance and clock leaves with the extracted parasitics of the round
+# before, rerouting only the nets that changed. Each round clears most of
+# what the one before left (runs/top-eco-rounds.rst), and a last swap round
+# takes the setup misses that the repairs leave.
+TOP_ECO_ROUNDS := 1 2 3 4
+
 route-sabugal_tag: place-sabugal_tag
 	$(call orfs,sabugal_tag) finish
 	if [ ! -f $(call eco_done,sabugal_tag) ] || [ $(call results,sabugal_tag)/5_route.odb -nt $(call eco_done,sabugal_tag) ]; then \
-		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt && \
-		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair && \
+		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt || exit 1; \
+		for round in $(TOP_ECO_ROUNDS); do \
+			$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_round$$round && \
+			$(call orfs,sabugal_tag) do-6_report || exit 1; \
+		done; \
+		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_last && \
 		$(call orfs,sabugal_tag) do-6_report do-gds && \
 		touch $(call eco_done,sabugal_tag); \
 	fi

@@ -211,15 +211,38 @@ foreach net [$block getNets] {
         dict set changed $name $net
     }
 }
-# Nets left without a route by an earlier round are routed again too. A pin
-# of each is connected again, which marks the net for the global router.
+# Nets left without a route by an earlier round are routed again too. The
+# global router holds only the nets that had guides when the session began,
+# or that were created inside it, and marks no other net for routing: two
+# clock leaves made in top-eco round 2, before its session, stayed without
+# wire or guides through round 3, where a pin of each was only connected
+# again. Each such net is therefore destroyed and created again under its
+# own name and type, with the same pins.
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [dict exists $pins_before [$net getName]] &&
         [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set changed [$net getName] $net
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
+        set name [$net getName]
+        set type [$net getSigType]
+        set iterms [$net getITerms]
+        set bterms [$net getBTerms]
+        foreach iterm $iterms {
+            $iterm disconnect
+        }
+        foreach bterm $bterms {
+            $bterm disconnect
+        }
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType $type
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        foreach bterm $bterms {
+            $bterm connect $net
+        }
+        dict set changed $name $net
+        utl::info FLW 964 "Net $name had no route and is created again for the router."
     }
 }
 foreach net [dict values $changed] {
