@@ -242,7 +242,7 @@ foreach net [$block getNets] {
             $bterm connect $net
         }
         dict set changed $name $net
-        utl::info FLW 964 "Net $name had no route and is created again for the router."
+        utl::info FLW 965 "Net $name had no route and is created again for the router."
     }
 }
 foreach net [dict values $changed] {
