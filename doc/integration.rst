@@ -273,17 +273,22 @@ holds the two revisions' databases to identical die and core areas, pins
 placement, and holds each revision's flat insertion and skew to 600 ps and
 100 ps.
 
-Not signed off
---------------
+Open items
+----------
 
-The block is not signed off as a whole. The sign-off verdict of each level
-and revision, and every measured figure, are in the README, table Targets
-and results, with the run that gave it; these notes quote none. Flat timing
-over both levels, which each level's sign-off does not judge, misses its
-insertion and skew limits in both revisions, and shows setup and hold
-misses on the fill paths from the north-band arbiter into ``u_slice3``,
-where the slice's timing views are more generous than the flat netlists.
-Integration must not rely on the 600 ps insertion or the 100 ps skew until
-that item is closed.
+The sign-off verdict of each level and revision, and every measured
+figure, are in the README, table Targets and results, with the run that
+gave it; these notes quote none. Flat timing over both levels, which each
+level's sign-off does not judge, misses its insertion and skew limits in
+both revisions and shows setup and hold misses of a few tens of
+picoseconds. Integration must not rely on the 600 ps insertion or the
+100 ps skew until that item is closed.
+
+The slice's timing views give the setup and hold at its inputs without
+the 5% OCV derate and for ideal input slew. The top's timing, and any
+timing of the block that uses these views, is therefore up to about 50 ps
+more generous on paths into a slice than flat timing of the netlists
+(runs/top-eco-rounds.rst). Paths that end in a slice should be judged
+flat.
 
 **Open items are listed in the README, section Status.**

@@ -47,3 +47,7 @@ final-top-1,2026-12-21,2863f8e,sabugal_tag (final),GDS (two ECO rounds: 123 swap
 top-route-6b,2026-12-22,fc3f08a,sabugal_tag,GDS (second ECO round on top-route-6: 5 clock leaves; 1 repeater swapped),21.4,0.0,-,0,0,-,-,-
 top-signoff-7,2026-12-22,9090870,sabugal_tag,sign-off after the third ECO round (FAIL: two open clock-leaf nets),10.5,0.0,10.6,0,-,-,-,-
 final-top-signoff-1,2026-12-22,3e30121,sabugal_tag (final),sign-off after the third ECO round and launch-register swaps (FAIL: two open clock-leaf nets),21.6,0.0,0.3,0,-,-,-,-
+top-eco-4,2026-12-22,ce5720b,sabugal_tag,GDS (fourth ECO round: 2 nets created again; 3 hold buffers; 4 VT swaps),-,-,-,0,0,-,-,23830
+final-top-eco-4,2026-12-22,ce5720b,sabugal_tag (final),GDS (fourth ECO round: 2 nets created again; 3 hold buffers),-,-,-,0,0,-,-,23946
+top-signoff-8,2026-12-22,1fa88b3,sabugal_tag,sign-off (PASS),25.6,0.0,8.3,0,0,-,-,23830
+final-top-signoff-2,2026-12-22,1fa88b3,sabugal_tag (final),sign-off (PASS),21.5,0.0,0.9,0,0,-,-,23946
