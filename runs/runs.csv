@@ -51,3 +51,6 @@ top-eco-4,2026-12-22,ce5720b,sabugal_tag,GDS (fourth ECO round: 2 nets created a
 final-top-eco-4,2026-12-22,ce5720b,sabugal_tag (final),GDS (fourth ECO round: 2 nets created again; 3 hold buffers),-,-,-,0,0,-,-,23946
 top-signoff-8,2026-12-22,1fa88b3,sabugal_tag,sign-off (PASS),25.6,0.0,8.3,0,0,-,-,23830
 final-top-signoff-2,2026-12-22,1fa88b3,sabugal_tag (final),sign-off (PASS),21.5,0.0,0.9,0,0,-,-,23946
+slice-release-1,2026-12-22,1fa88b3,tag_slice,sign-off --release (PASS),11.7,0.0,10.3,0,0,-,-,46794
+top-release-1,2026-12-22,1fa88b3,sabugal_tag,sign-off --release (PASS),25.6,0.0,8.3,0,0,-,-,23830
+final-top-release-1,2026-12-22,1fa88b3,sabugal_tag (final),sign-off --release (PASS),21.5,0.0,0.9,0,0,-,-,23946

@@ -203,3 +203,11 @@ mutants (all, control)     90%, 95%             90%, 95%
 
 Sign-off's slack check notes that it times the slices by their views as
 given, not flat; flat timing is the project's own check above.
+
+Release runs
+------------
+
+Each configuration was run again with ``--release`` into a folder of its
+own (``build/signoff/NAME_release``), on the same databases, at 1fa88b3
+with only records changed in the work tree. The base slice and both tops
+end in SIGNOFF PASS, their figures equal to the recorded ones.

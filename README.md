@@ -24,17 +24,16 @@ slice (`slice-route-4`), with its two SRAMs in darker blue.
 
 ## Targets and results
 
-Base slice: sign-off run `slice-signoff-3` (SIGNOFF PASS) on `slice-route-4`,
-commit `b5bf44d`. Final slice: `final-slice-signoff-1` (SIGNOFF PASS) on
-`final-slice-2`, commit `2863f8e`. Base top: `top-signoff-7` on `top-route-6`
-after its third ECO round (runs/top-eco-rounds.rst), flow at `9090870`.
-Final top: `final-top-signoff-1` on `final-top-1` after its third ECO round
-and the launch-register swaps, flow at `3e30121`. As far as both tops'
-runs had got when this was written, they fail only on two clock-leaf nets
-left unrouted by the ECO (see Status); the top figures below are from those
-runs. Flat timing (`make flat-timing`), the
-trunk check, scan shift, SLVT share and the revision comparison ran on the
-databases of the second ECO round of each top. Runs are listed in
+Every level of both revisions ends in SIGNOFF PASS. Base slice:
+`slice-signoff-3` on `slice-route-4`, commit `b5bf44d`. Final slice:
+`final-slice-signoff-1` on `final-slice-2`, commit `2863f8e`. Base top:
+`top-signoff-8` on `top-route-6` after four ECO rounds and the last swap
+round (runs/top-eco-rounds.rst). Final top: `final-top-signoff-2` on
+`final-top-1` after the same rounds. Both tops' databases were made by the
+flow at `ce5720b` and signed off at `1fa88b3`, which differs from it only
+in a message number. Flat timing (`make flat-timing`), the trunk check,
+scan shift, SLVT share, the floorplan check and the revision comparison
+ran on the same top databases. Runs are listed in
 [runs/runs.csv](runs/runs.csv), each with a record in runs/.
 
 | target | limit | base | final | state |
@@ -43,78 +42,81 @@ databases of the second ECO round of each top. Runs are listed in
 | hit latency (`bench_hit_latency_cycles`) | at most 9 | 7 | 7 | met |
 | RTL coverage, slice run (lines, branches) | at least 90% | 99.3%, 98.1% | 99.3%, 98.2% | met |
 | mutants caught, slice (all, control) | as sign-off asks | 93.3%, 95.0% | 93.3%, 95.0% | met |
+| mutants caught, top (all, control) | as sign-off asks | 90.0%, 95.0% | 90.0%, 95.0% | met |
 | slice setup and hold, SS/TT/FF | 0 ps | +11.7 ps, +10.3 ps | +3.8 ps, +6.3 ps | met |
 | slice utilization (cells over core less SRAMs) | 50% base, 54% final | 49.4% | 50.8% | met |
 | slice outline and pins | 16,420 um2; final as base | 16,418 um2 | 16,418 um2; `[frozen]` pins, order, outline: 0 changes | met |
 | slice clock tree at SS (arrival, skew) | 240 ps | 209.6 ps, 21.6 ps | 208.4 ps, 26.0 ps | met |
 | slice static IR drop | 1% | 0.86% | 0.56% | met |
 | slice DRC, LVS, router | none | clean | clean | met |
-| top setup and hold, func and shift, SS/TT/FF | 0 ps | setup +10.5 ps, hold +10.6 ps | setup +21.6 ps, hold +0.3 ps | met |
-| top clock slew at TT, port skew | 60 ps, 50 ps | passes | passes | met |
+| top setup and hold, func and shift, SS/TT/FF | 0 ps | setup +25.6 ps, hold +8.3 ps | setup +21.5 ps, hold +0.9 ps | met |
+| top clock slew at TT, port skew | 60 ps, 50 ps | 54.8 ps, 24.2 ps | 59.6 ps, 22.8 ps | met |
 | top slew, capacitance, port buffers | Liberty and 320 ps | passes | passes | met |
-| top DRC, router | none | DRC clean; router: 2 open clock-leaf nets | DRC still running when this was written; router: 2 open clock-leaf nets | missed |
-| top LVS, parasitics | every net connected and extracted | 2 open nets | 2 open nets | missed |
+| top DRC, router, LVS, parasitics | none | clean | clean | met |
 | top grid and static IR drop | 2% | passes, 1.53% | passes, 1.54% | met |
-| top power, TT | no limit of its own | 301.6 mW (top-signoff-6) | not read | - |
+| top power, TT, slices included | no limit of its own | 301.6 mW | 303.1 mW | - |
 | top equivalence, bench on netlists, gate-level runs, crossings | pass | pass | pass | met |
-| insertion and skew over both levels (flat, SS) | 600 ps, 100 ps | 623.7 ps, 134.6 ps | 629.8 ps, 111.1 ps | missed |
-| setup and hold over both levels (flat) | 0 ps | setup -22.4 ps (SS), hold +3.7 ps (FF) | setup -44.1 ps (SS), hold -14.7 ps (FF) | missed |
-| top clock trunk to the slice pins (flat, SS) | 280 ps | 353.5 to 364.4 ps | 347.5 to 370.9 ps | missed |
+| top outline, `[frozen]` against the base top | at most 176,100 um2, near 2.5:1 | 656.1 x 268.38 um, 176,084 um2 | same; pins, order and outline: 0 changes | met |
+| insertion and skew over both levels (flat, SS) | 600 ps, 100 ps | 628.7 ps, 139.6 ps | 629.9 ps, 111.2 ps | missed |
+| setup and hold over both levels (flat) | 0 ps | setup -22.5 ps (SS), hold +6.3 ps (FF) | setup -22.5 ps (SS), hold -7.3 ps (FF) | missed |
+| top clock trunk to the slice pins (flat, SS) | 280 ps | 353.5 to 364.4 ps | 347.3 to 370.8 ps | missed |
 | scan shift through every chain | all | 4 of 4 (slice), 36 of 36 (top) | 4 of 4, 36 of 36 | met |
 | four-state reset check | no unknown control output | passes | passes | met |
-| SLVT share | at most 35% | slice 11.1%, top 8.4% | slice 11.2%, top 8.4% | met |
+| SLVT share | at most 35% | slice 11.1%, top 8.2% | slice 11.2%, top 8.4% | met |
 | floorplan check at the final database | passes | passes | passes | met |
 | revision comparison (outline, pins and their order, slice placement) | identical | - | identical at both levels | met |
-| top outline | at most 176,100 um2, near 2.5:1 | 656.1 x 268.38 um, 176,084 um2 | same | met |
 
 The revision comparison (`make compare-revisions`) also holds each
 revision's flat insertion and skew, and fails on those four figures alone.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not made.
+Each level of each revision is signed off by the sign-off command, and
+the three configurations whose `--release` runs have ended pass those
+too. The block still misses its flat clock and timing targets over both
+levels, so it is not signed off against every target.
 
-| level and revision | sign-off run | verdict |
-|---|---|---|
-| `tag_slice`, base | `slice-signoff-3` | SIGNOFF PASS |
-| `tag_slice`, final | `final-slice-signoff-1` | SIGNOFF PASS |
-| `sabugal_tag`, base | `top-signoff-7` | SIGNOFF FAIL: 26 checks pass; router, LVS and parasitics fail on two open nets |
-| `sabugal_tag`, final | `final-top-signoff-1` | FAIL: router, LVS and parasitics (two open nets); every other finished check passes (mutants included); DRC, levels and goals still running when this was written |
+Release 1.0 is the databases of the runs in the table below, with figures
+from commit `1fa88b3` (flow at `ce5720b`). Its hand-off views are written
+by `make views` into build/views/base and build/views/final, each with a
+manifest of every file and the run that made it. The release was not made from one clean `make signoff`: the
+steps were run one by one, as listed under Open.
 
-Both tops fail only where two nets of clock-leaf buffers, which the second
-ECO round added to mend clock slew, were never routed: the router check,
-LVS and the parasitics check each name those two nets in each top. The
-buffers were added before the ECO's incremental global routing session
-began. The third round moved every edit inside that session and marked
-nets without a route for the global router again, but the router still
-gave these two nets no route, and a trial round on a copy of the base top
-with the nets also marked as signal nets left them unrouted too. The cause
-is not found yet. Every other check of both tops passes in these
-runs that had finished, timing, clocks, slew and grid included (see the
-table).
+| level and revision | sign-off run | verdict | `--release` |
+|---|---|---|---|
+| `tag_slice`, base | `slice-signoff-3` | SIGNOFF PASS | SIGNOFF PASS (`slice-release-1`) |
+| `tag_slice`, final | `final-slice-signoff-1` | SIGNOFF PASS | still running when this was written |
+| `sabugal_tag`, base | `top-signoff-8` | SIGNOFF PASS | SIGNOFF PASS (`top-release-1`) |
+| `sabugal_tag`, final | `final-top-signoff-2` | SIGNOFF PASS | SIGNOFF PASS (`final-top-release-1`) |
 
 Open:
 
-- Flat timing over both levels: insertion 623.7 ps (base) and 629.8 ps
-  (final) at SS against 600, and skew 134.6 and 111.1 ps against 100. The
-  flat run also finds setup -22.4 and -44.1 ps at SS and, in the final,
-  hold -14.7 ps at FF, on the fill paths from the north-band arbiter into
-  `u_slice3`, where the slice's timing views give more room than the flat
-  netlists. The trunk reaches the
-  slice pins in 347 to 371 ps against its 280 ps budget; five trunk
-  structures have missed it, and the trunk check fails (node nets below M6,
-  branches 9 to 11% apart). Both rows are in
+- Flat timing over both levels: insertion 628.7 ps (base) and 629.9 ps
+  (final) at SS against 600, and skew 139.6 and 111.2 ps against 100. The
+  trunk reaches the slice pins in 347 to 371 ps against its 280 ps budget;
+  five trunk structures have missed it, and the trunk check fails (node
+  nets below M6, branches 9 to 11% apart).
+- Flat setup -22.5 ps at SS in both revisions and flat hold -7.3 ps at FF
+  in the final. The slice's timing views give setup and hold at its inputs
+  without the 5% derate and for ideal input slew, so the top's own timing,
+  sign-off's included, sees paths into a slice up to 52 ps better than
+  flat timing does; the final's hold miss comes from the port budgets'
+  reference, which flat timing takes over the slices' registers too
+  (runs/top-eco-rounds.rst). Both rows are in
   [signoff/pending](signoff/pending).
 - The final top's path from the arbiter's `fill_ready_reg[3]` to
   `u_slice3/fill_ready` passes sign-off only with SLVT launch registers:
   the final slice takes 140 ps more behind that pin than the base, and the
   top, placed with the base slice's views, spends 409 ps against the
   200 ps that the specification gives it (runs/final-top-1.rst).
-- Hand-off views (`make views`) have not been written from signed-off
-  databases, and release 1.0 is not made.
 - `make signoff` has not been run from a clean checkout to the end; its
-  steps were run one by one.
-- Mutants: slice 28 of 30 and top 27 of 30 killed (runs/mutants-3.rst).
+  steps were run one by one, and the tops' ECO rounds by the same scripts
+  in the order that `make route` now runs them. A clean run takes longer
+  than one working session and has to be resumed; one was started in a
+  fresh clone of `541597c` and had reached the base slice's routing when
+  this was written.
+- Mutants: slice 28 of 30 and top 27 of 30 killed; the survivors and why
+  no test kills them yet are in runs/mutants-3.rst.
 
 Closed in this work:
 
@@ -123,21 +125,20 @@ Closed in this work:
   other ports at their pins; the `hclk` logic held in the fabric region
   after the tree and the ECO; an ECO on the routed database that uses the
   flow's cells, sizes for setup, mends tag port buffers and far clock
-  leaves, and routes nets with violations again. Router, DRC, LVS, grid
-  (1.53% IR drop) and the floorplan check at the final database pass at
-  the top (`top-signoff-6`).
+  leaves, routes nets with violations again, and creates again nets that
+  an earlier round left without a route, so that the global router routes
+  them (runs/top-eco-rounds.rst, round 4).
 - Final revision: the patch in eco/, built by make into build/final
   (`make final`), directed cases for each rule of the specification's
   Revisions section, run in sign-off's bench after `corners`; the final
-  slice signed off in the base outline (`[frozen]` pins, pin order and
-  outline unchanged); the final top built in the base floorplan
+  slice and top signed off in the base outline (`[frozen]` pins, pin order
+  and outline unchanged); the final top built in the base floorplan
   (doc/integration.rst says why it is a fresh build); both revisions'
   databases identical in outline, pins and slice placement
   (`make compare-revisions`); sign-off configurations derived from the
-  base's (`eco/final_configs.py`); the hand-off views target (`views.mk`)
-  and a summary at the end of `make signoff`.
-- Own checks of the final revision: floorplan check, scan shift (4 of 4,
-  36 of 36), four-state reset check and SLVT share pass.
+  base's (`eco/final_configs.py`); hand-off views of both revisions
+  (`make views`, build/views/base and build/views/final, each with a
+  manifest) and a summary at the end of `make signoff`.
 
 RTL freeze: the RTL in `rtl/` was frozen at commit `2bed0dc`. Two changes
 came after it, each for a reason from the review of the first full pass
@@ -175,7 +176,7 @@ off.
 |---|---|
 | `make ci` | the test command (about 15 minutes): model tests, function checks of both levels, the slice flow through global placement with its constraint and floorplan checks, early constraint checks of both levels |
 | `make place` | both levels through detailed placement, with the slice views for the top |
-| `make route` | both levels to GDS (`REVISION=base` or `final`), each routed database mended by the threshold-voltage ECO and the hold, slew, capacitance, setup and clock-leaf ECO; the slice's views from its final database |
+| `make route` | both levels to GDS (`REVISION=base` or `final`), each routed database mended by the threshold-voltage ECO and the hold, slew, capacitance, setup and clock-leaf ECO (four rounds and a last swap round at the top); the slice's views from its final database |
 | `make signoff` | both revisions of both levels from a clean checkout to GDS, `signoff run` on each configuration, the hand-off views, the own checks, the revision comparison and a summary (hours, outside CI) |
 | `make final` | the final revision's tree in build/final (`eco/apply.sh`) and the check of its generated sign-off configurations |
 | `make final-bench`, `make final-model` | the final revision's directed cases one by one, and its reference model and Murphi pipeline model |
