@@ -54,3 +54,5 @@ final-top-signoff-2,2026-12-22,1fa88b3,sabugal_tag (final),sign-off (PASS),21.5,
 slice-release-1,2026-12-22,1fa88b3,tag_slice,sign-off --release (PASS),11.7,0.0,10.3,0,0,-,-,46794
 top-release-1,2026-12-22,1fa88b3,sabugal_tag,sign-off --release (PASS),25.6,0.0,8.3,0,0,-,-,23830
 final-top-release-1,2026-12-22,1fa88b3,sabugal_tag (final),sign-off --release (PASS),21.5,0.0,0.9,0,0,-,-,23946
+final-slice-release-1,2026-12-22,541597c,tag_slice (final),sign-off --release (PASS),3.8,0.0,6.3,0,0,-,-,48572
+views-1,2026-12-22,a4645e5,both levels and revisions,hand-off views (make views),-,-,-,-,-,-,-,-

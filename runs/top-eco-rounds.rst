@@ -211,3 +211,4 @@ Each configuration was run again with ``--release`` into a folder of its
 own (``build/signoff/NAME_release``), on the same databases, at 1fa88b3
 with only records changed in the work tree. The base slice and both tops
 end in SIGNOFF PASS, their figures equal to the recorded ones.
+The final slice's ``--release`` run, at 541597c, ends in SIGNOFF PASS too.

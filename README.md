@@ -72,20 +72,20 @@ revision's flat insertion and skew, and fails on those four figures alone.
 ## Status
 
 Each level of each revision is signed off by the sign-off command, and
-the three configurations whose `--release` runs have ended pass those
-too. The block still misses its flat clock and timing targets over both
+each configuration passes it again with `--release`. The block still misses its flat clock and timing targets over both
 levels, so it is not signed off against every target.
 
 Release 1.0 is the databases of the runs in the table below, with figures
 from commit `1fa88b3` (flow at `ce5720b`). Its hand-off views are written
 by `make views` into build/views/base and build/views/final, each with a
-manifest of every file and the run that made it. The release was not made from one clean `make signoff`: the
+manifest of every file and the run that made it (both written at
+`a4645e5`, runs/views-1.rst). The release was not made from one clean `make signoff`: the
 steps were run one by one, as listed under Open.
 
 | level and revision | sign-off run | verdict | `--release` |
 |---|---|---|---|
 | `tag_slice`, base | `slice-signoff-3` | SIGNOFF PASS | SIGNOFF PASS (`slice-release-1`) |
-| `tag_slice`, final | `final-slice-signoff-1` | SIGNOFF PASS | still running when this was written |
+| `tag_slice`, final | `final-slice-signoff-1` | SIGNOFF PASS | SIGNOFF PASS (`final-slice-release-1`) |
 | `sabugal_tag`, base | `top-signoff-8` | SIGNOFF PASS | SIGNOFF PASS (`top-release-1`) |
 | `sabugal_tag`, final | `final-top-signoff-2` | SIGNOFF PASS | SIGNOFF PASS (`final-top-release-1`) |
 
