@@ -167,7 +167,7 @@ larger because ``fill_set`` is driven by an ``INVx1`` at 193 ps of slew.
 
 The final's hold miss has another cause. The top's port budgets are
 referred to the mean clock arrival at the registers, which the sign-off
-constraint helper computes over the top's 2,786 clock sinks in the top's
+constraint procedure computes over the top's 2,786 clock sinks in the top's
 own timing but over 61,634 sinks, the slices' included, in flat timing.
 The flat reference is 8.5 ps earlier at FF, which accounts for the 7.3 ps
 miss at ``u_ha0_ingress.u_boundary.out_data_reg[51]``, and 16 ps later at

@@ -72,15 +72,16 @@ revision's flat insertion and skew, and fails on those four figures alone.
 ## Status
 
 Each level of each revision is signed off by the sign-off command, and
-each configuration passes it again with `--release`. The block still misses its flat clock and timing targets over both
-levels, so it is not signed off against every target.
+each configuration passes it again with `--release`. The block still
+misses its flat clock and timing targets over both levels, so it is not
+signed off against every target.
 
 Release 1.0 is the databases of the runs in the table below, with figures
 from commit `1fa88b3` (flow at `ce5720b`). Its hand-off views are written
 by `make views` into build/views/base and build/views/final, each with a
 manifest of every file and the run that made it (both written at
-`a4645e5`, runs/views-1.rst). The release was not made from one clean `make signoff`: the
-steps were run one by one, as listed under Open.
+`a4645e5`, runs/views-1.rst). The release was not made from one clean
+`make signoff`: the steps were run one by one, as listed under Open.
 
 | level and revision | sign-off run | verdict | `--release` |
 |---|---|---|---|
