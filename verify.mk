@@ -109,3 +109,9 @@ compare-revisions:
 			openroad -no_init -threads 1 -exit scripts/compare_revisions.tcl || status=1; \
 	done; \
 	exit $$status
+
+# The slice mutant that no input can show (the reset value of the register
+# access's requested flag), proved equal to the RTL by a miter.
+.PHONY: prove-mutant
+prove-mutant:
+	bash scripts/prove_mutant.sh requested_reset

@@ -295,7 +295,8 @@ Lookups
 
 A lookup enters at a home-agent port and is steered by ``addr[2:0]`` to its
 slice. Each slice accepts at most one lookup per cycle, taking the two ports in
-turn when both have one for it. A port holds a lookup that its slice cannot
+turn when both have one for it. After ``rst_n`` the first such tie at each
+slice goes to port 0. A port holds a lookup that its slice cannot
 take, and the lookups behind it, until the slice takes it.
 
 The slice reads the set's tag block, decodes the eight ways and decides.
@@ -400,7 +401,10 @@ two retirements of one region      The second merges into the queued entry,
                                    even while that entry's map write is under
                                    way (the write is then repeated), and is
                                    never dropped.
-two slices' records at ``bm_req``  Taken in turn. Order between slices is free.
+two slices' records at ``bm_req``  Taken in turn. After a record of slice s
+                                   is taken, the next one comes from the first
+                                   slice with a record waiting in the order
+                                   s+1 to 7, then 0 to s.
 two slices' responses at one port  Taken in turn. Order between slices is free;
                                    one slice's responses keep their order.
 an event on the cause register's   The event stays pending.

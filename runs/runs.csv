@@ -56,3 +56,5 @@ top-release-1,2026-12-22,1fa88b3,sabugal_tag,sign-off --release (PASS),25.6,0.0,
 final-top-release-1,2026-12-22,1fa88b3,sabugal_tag (final),sign-off --release (PASS),21.5,0.0,0.9,0,0,-,-,23946
 final-slice-release-1,2026-12-22,541597c,tag_slice (final),sign-off --release (PASS),3.8,0.0,6.3,0,0,-,-,48572
 views-1,2026-12-22,a4645e5,both levels and revisions,hand-off views (make views),-,-,-,-,-,-,-,-
+mutants-4,2026-12-22,63493e6,both levels,mutant check (slice 28 of 30; top 27 of 30),-,-,-,-,-,-,-,-
+clean-signoff-1,2026-12-22,63493e6,both levels and revisions,make signoff from a fresh clone: slices to GDS; tops in ECO round 1 (not finished),61.6,0.0,14.8,-,-,-,49.4,46801

@@ -113,11 +113,19 @@ Open:
 - `make signoff` has not been run from a clean checkout to the end; its
   steps were run one by one, and the tops' ECO rounds by the same scripts
   in the order that `make route` now runs them. A clean run takes longer
-  than one working session and has to be resumed; one was started in a
-  fresh clone of `541597c` and had reached the base slice's routing when
-  this was written.
-- Mutants: slice 28 of 30 and top 27 of 30 killed; the survivors and why
-  no test kills them yet are in runs/mutants-3.rst.
+  than one working session and has to be resumed. One was started on a
+  new machine in a fresh clone of `63493e6` (runs/clean-signoff-1.rst).
+  Both slices were rebuilt to GDS in it with the committed figures (base
+  +61.6 ps setup and +14.8 ps hold in the flow's final report, 49.4%; final
+  50.8%), and both tops had reached their first ECO round when this was
+  written. No sign-off run of it has finished.
+- Mutants: slice 28 of 30 and top 27 of 30 killed (runs/mutants-4.rst,
+  the draw at `63493e6`). Slice survivor 7 is proved equal to the RTL
+  (`make prove-mutant`). For top survivors 2 and 5 the interface note now
+  fixes the outcome they change; the checks for them, for the replay order
+  (slice 103, top 104) and for slice 13 are planned there and not written.
+  Top survivor 22 needs a full scrub pass, reached only by
+  `+test=scrub_wrap` outside the twelve runs.
 
 Closed in this work:
 
@@ -184,5 +192,6 @@ off.
 | `make views` | the hand-off views of both revisions (`views.mk`): GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, and a manifest |
 | `make check-floorplan`, `make check-trunk`, `make vt-share`, `make scan-shift`, `make flat-timing`, `make reset-xcheck`, `make compare-revisions` | the project's own checks |
 | `make power-sources`, `make ir-estimate` | the top's supply feed points, and its grid's drop at floorplan with the slices' power |
+| `make prove-mutant` | the proof that slice mutant 7 (reset value of the access's `requested` flag) is equal to the RTL (SymbiYosys) |
 | `make model` | both Murphi models (outside CI, about four minutes) |
 | `make picture` | the layout pictures above |
