@@ -68,11 +68,16 @@ port is at the top's pins, so a check can watch it there.
 What still survives
 -------------------
 
-No check was added to the bench in this run, and all six remain.
+All six remain.
 
-- Top 5: planned check in ``resets``: after a core reset and INIT, a tie
-  between the ports as the first lookup of each of the eight slices, with
-  port 0's response first at every slice (about 50 cycles).
+- Top 5: ``resets`` now ends with ``first_tie_after_reset``. After the last
+  core reset both ports send one line to each slice in the same cycle, as
+  that slice's first lookup, four cycles per slice. The lookup taken first
+  misses and the other waits for its tag write and hits, so port 0 must see
+  the miss. ``+test=resets`` passes on the RTL (6,932 cycles against 5,892
+  before, 0.29 s). The check has not yet been run on the copy carrying the
+  fault, nor have the other eleven runs been repeated (they do not call it),
+  so it is not yet known to kill the mutant.
 - Top 2: planned check in ``review``: with records of several slices
   waiting, the order of slices on ``bm_req`` against the rule above,
   rotating the slice that is taken first.

@@ -3594,6 +3594,37 @@ module sabugal_tag_tb;
       fail("STATUS[2] reads 1 at the 261st clk edge after rst_n rose, so the SRAM clear ended late");
   endtask
 
+  // Both ports send one line to a slice in the same cycle, the first lookup
+  // of every slice after rst_n. The lookup taken first misses and the other
+  // waits for its tag write and hits, so port 0 must see the miss. The pairs
+  // go four cycles apart because a lookup still waiting at a port would let
+  // the other port reach the next slice alone.
+  task automatic first_tie_after_reset();
+    int          ids [8][2];
+    logic [22:0] tag;
+
+    initialize(8'hFF, 700, 707, 8'h00);
+    for (int s = 0; s < 8; s++) begin
+      preload(s, 700 + s, make_block(distinct_tags(), 8'b0111_1110, 8'h00, 7'(random32())));
+      tag = choose_tag(s, 700 + s, 0);
+      ids[s][0] = send_lookup(0, s, 700 + s, tag, 1'b0);
+      ids[s][1] = send_lookup(1, s, 700 + s, tag, 1'b0);
+      wait_cycles(4);
+      if (!lookups[0][ids[s][0]].valid || !lookups[1][ids[s][1]].valid
+          || lookups[0][ids[s][0]].accept_cycle != lookups[1][ids[s][1]].accept_cycle)
+        fail($sformatf("first tie after rst_n: the two lookups of slice %0d were not accepted in the same cycle", s));
+    end
+
+    for (int s = 0; s < 8; s++) begin
+      wait_outcome(0, ids[s][0]);
+      wait_outcome(1, ids[s][1]);
+      if (outcomes[0][ids[s][0]].hit || !outcomes[1][ids[s][1]].hit)
+        fail($sformatf("first tie after rst_n: slice %0d answered port 0 with hit %0d and port 1 with hit %0d, so port 0 was not taken first",
+                       s, outcomes[0][ids[s][0]].hit, outcomes[1][ids[s][1]].hit));
+    end
+    wait_idle(500);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     bit          error;
@@ -3687,6 +3718,7 @@ module sabugal_tag_tb;
     wait_idle(3000);
 
     clear_end();
+    first_tie_after_reset();
   endtask
 
   // REGISTER CASES

@@ -122,8 +122,10 @@ Open:
 - Mutants: slice 28 of 30 and top 27 of 30 killed (runs/mutants-4.rst,
   the draw at `63493e6`). Slice survivor 7 is proved equal to the RTL
   (`make prove-mutant`). For top survivors 2 and 5 the interface note now
-  fixes the outcome they change; the checks for them, for the replay order
-  (slice 103, top 104) and for slice 13 are planned there and not written.
+  fixes the outcome they change. A check for survivor 5 now ends the
+  `resets` run and passes on the RTL, but has not been run on the faulty
+  copy. The checks for survivor 2, for the replay order (slice 103, top
+  104) and for slice 13 are planned there and not written.
   Top survivor 22 needs a full scrub pass, reached only by
   `+test=scrub_wrap` outside the twelve runs.
 
