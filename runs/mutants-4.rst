@@ -75,9 +75,10 @@ All six remain.
   that slice's first lookup, four cycles per slice. The lookup taken first
   misses and the other waits for its tag write and hits, so port 0 must see
   the miss. ``+test=resets`` passes on the RTL (6,932 cycles against 5,892
-  before, 0.29 s). The check has not yet been run on the copy carrying the
-  fault, nor have the other eleven runs been repeated (they do not call it),
-  so it is not yet known to kill the mutant.
+  before, 0.29 s). On a copy of the RTL carrying the fault (``turn_reg`` of slice
+  4 reset to 1) ``+test=resets`` also prints BENCH PASS, so the check does
+  not kill the mutant. Why it misses is not yet known. The other eleven runs
+  were not repeated (they do not call it).
 - Top 2: planned check in ``review``: with records of several slices
   waiting, the order of slices on ``bm_req`` against the rule above,
   rotating the slice that is taken first.

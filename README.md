@@ -123,8 +123,8 @@ Open:
   the draw at `63493e6`). Slice survivor 7 is proved equal to the RTL
   (`make prove-mutant`). For top survivors 2 and 5 the interface note now
   fixes the outcome they change. A check for survivor 5 now ends the
-  `resets` run and passes on the RTL, but has not been run on the faulty
-  copy. The checks for survivor 2, for the replay order (slice 103, top
+  `resets` run and passes on the RTL, but it passes on the faulty copy
+  too, so it is a listed miss. The checks for survivor 2, for the replay order (slice 103, top
   104) and for slice 13 are planned there and not written.
   Top survivor 22 needs a full scrub pass, reached only by
   `+test=scrub_wrap` outside the twelve runs.
