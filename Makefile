@@ -87,7 +87,8 @@ place-sabugal_tag: synth-sabugal_tag slice-views
 # capacitance and clock leaves with the extracted parasitics of the round
 # before, rerouting only the nets that changed. Each round clears most of
 # what the one before left (runs/top-eco-rounds.rst), and a last swap round
-# takes the setup misses that the repairs leave.
+# takes the setup misses that the repairs leave. A round that changes
+# nothing ends the rounds.
 TOP_ECO_ROUNDS := 1 2 3 4
 
 route-sabugal_tag: place-sabugal_tag
@@ -95,7 +96,8 @@ route-sabugal_tag: place-sabugal_tag
 	if [ ! -f $(call eco_done,sabugal_tag) ] || [ $(call results,sabugal_tag)/5_route.odb -nt $(call eco_done,sabugal_tag) ]; then \
 		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt || exit 1; \
 		for round in $(TOP_ECO_ROUNDS); do \
-			$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_round$$round && \
+			$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_round$$round || exit 1; \
+			if [ -f $(call results,sabugal_tag)/eco_repair.idle ]; then echo "ECO round $$round changed nothing, later rounds skipped"; break; fi; \
 			$(call orfs,sabugal_tag) do-6_report || exit 1; \
 		done; \
 		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_last && \
@@ -148,38 +150,60 @@ ir-estimate:
 		openroad -no_init -threads $(NUM_CORES) -exit flow/sabugal_tag/ir_estimate.tcl
 
 # SIGN-OFF
-# Both revisions of every level from a clean checkout to GDS, the base first
-# since the final revision is held to its databases. Each level gets the
-# sign-off command, the slice first since the top's run reads its verdict,
-# then the hand-off views and the project's own checks, and the revisions are
-# compared. It takes hours and runs outside CI. Every step runs even after a
-# failure, and the target fails if any did.
+# Both revisions of every level from a clean checkout to GDS, the ECOs, the
+# sign-off command on each configuration, the hand-off views, the project's
+# own checks and the revision comparison, then a summary. It takes hours and
+# runs outside CI.
+#
+# The two revisions run side by side, and within a revision the slice's
+# sign-off runs while the top is built. The top's sign-off waits for the
+# slice's, since it reads that verdict. Every step runs even after a failure:
+# a failed step is written to the revision's status file, and the target
+# fails at the end if any step did.
 
 REVISIONS := base final
+SIGNOFF_JOBS ?= 6
 config = signoff/$(1)$(if $(filter final,$(2)),_final).toml
 config_out = build/signoff/$(1)$(if $(filter final,$(2)),_final)
+status_file = build/signoff/failed_$(REVISION).txt
+failed = || echo $(1) >> $(status_file)
 
-.PHONY: signoff signoff-revision signoff-summary
+.PHONY: signoff signoff-revision signoff-steps signoff-views signoff-checks signoff-summary
+.PHONY: $(addprefix signoff-level-,$(LEVELS)) $(addprefix signoff-revision-,$(REVISIONS))
 signoff:
 	status=0; \
-	for revision in $(REVISIONS); do \
-		$(MAKE) --no-print-directory signoff-revision REVISION=$$revision || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -j2 $(addprefix signoff-revision-,$(REVISIONS)) || status=1; \
 	$(MAKE) --no-print-directory compare-revisions || status=1; \
 	$(MAKE) --no-print-directory signoff-summary; \
 	exit $$status
 
-signoff-revision: route
-	status=0; \
-	for level in $(LEVELS); do \
-		$(SIGNOFF) run $(call config,$$level,$(REVISION)) --out $(call config_out,$$level,$(REVISION)) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory handoff-views || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final || status=1; \
+$(addprefix signoff-revision-,$(REVISIONS)):
+	$(MAKE) --no-print-directory signoff-revision REVISION=$(patsubst signoff-revision-%,%,$@)
+
+signoff-revision:
+	mkdir -p build/signoff
+	rm -f $(status_file)
+	$(MAKE) --no-print-directory -j2 signoff-steps $(call failed,build)
+	@if [ -s $(status_file) ]; then echo "signoff $(REVISION): failed: $$(tr '\n' ' ' < $(status_file))"; exit 1; fi
+
+signoff-steps: signoff-views signoff-checks
+
+signoff-level-tag_slice: route-tag_slice
+	$(SIGNOFF) run $(call config,tag_slice,$(REVISION)) -j $(SIGNOFF_JOBS) --out $(call config_out,tag_slice,$(REVISION)) $(call failed,tag_slice)
+
+signoff-level-sabugal_tag: route-sabugal_tag signoff-level-tag_slice
+	$(SIGNOFF) run $(call config,sabugal_tag,$(REVISION)) -j $(SIGNOFF_JOBS) --out $(call config_out,sabugal_tag,$(REVISION)) $(call failed,sabugal_tag)
+
+# The views take the top's sign-off parasitics. The own checks read only the
+# routed databases, so they run beside the top's sign-off.
+signoff-views: signoff-level-sabugal_tag
+	$(MAKE) --no-print-directory handoff-views $(call failed,views)
+
+signoff-checks: route-sabugal_tag
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final $(call failed,check-floorplan)
 	for check in vt-share scan-shift flat-timing check-trunk reset-xcheck; do \
-		$(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
+		$(MAKE) --no-print-directory $$check $(call failed,$$check); \
+	done
 
 signoff-summary:
 	python3 scripts/signoff_summary.py $(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(call config_out,$(level),$(revision))))

@@ -252,6 +252,17 @@ foreach net [dict values $changed] {
 }
 utl::info FLW 960 "ECO added $added cells, resized $resized and moved $moved, [dict size $changed] nets to route again."
 
+# A round that changes nothing leaves the database as it was, and the rounds
+# after it would find the same, so make stops the rounds there.
+set idle_file $::env(RESULTS_DIR)/eco_repair.idle
+file delete -force $idle_file
+if {$added == 0 && $resized == 0 && $moved == 0 && [dict size $changed] == 0} {
+    global_route -end_incremental
+    close [open $idle_file w]
+    utl::info FLW 962 "ECO changed nothing, the database is not written again."
+    exit
+}
+
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 30 -verbose 1
 
