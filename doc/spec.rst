@@ -169,8 +169,11 @@ The scrub walker reads one set every ``SCRUB_INTERVAL`` cycles (64 at
 reset), whatever the lookup load, so that a pass always completes and
 correctable errors do not stay in the tags.
 
-- The interval runs free. When it ends, one read is owed, and a read still
-  owed at the end of the next interval is not owed twice.
+- The interval runs free. When it ends, one read is owed from the next
+  cycle, and a read still owed at the end of the next interval is not owed
+  twice. This holds also when the read before it is taken in the interval's
+  last cycle, so the new read goes ahead of a waiting lookup two cycles
+  after that take at the earliest.
 - An owed read takes the next free in-flight entry ahead of the lookup
   waiting at Q1, from the cycle after it became owed. The map word of the
   Q1 candidate is read a cycle ahead, so the lookup already requested for

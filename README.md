@@ -188,7 +188,7 @@ off.
 | `make ci` | the test command (about 15 minutes): model tests, function checks of both levels, the slice flow through global placement with its constraint and floorplan checks, early constraint checks of both levels |
 | `make place` | both levels through detailed placement, with the slice views for the top |
 | `make route` | both levels to GDS (`REVISION=base` or `final`), each routed database mended by the threshold-voltage ECO and the hold, slew, capacitance, setup and clock-leaf ECO (four rounds and a last swap round at the top); the slice's views from its final database |
-| `make signoff` | both revisions of both levels from a clean checkout to GDS, `signoff run` on each configuration, the hand-off views, the own checks, the revision comparison and a summary (hours, outside CI) |
+| `make signoff` | both revisions of both levels from a clean checkout to GDS, `signoff run` on each configuration, the hand-off views, the own checks, the revision comparison and a summary (hours, outside CI); the revisions run side by side, and the slice's sign-off while the top is built |
 | `make final` | the final revision's tree in build/final (`eco/apply.sh`) and the check of its generated sign-off configurations |
 | `make final-bench`, `make final-model` | the final revision's directed cases one by one, and its reference model and Murphi pipeline model |
 | `make views` | the hand-off views of both revisions (`views.mk`): GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, and a manifest |
