@@ -21,6 +21,16 @@ views = build/tag_slice/views/$(REVISION)
 # Written once both ECOs of a routed database have run, so that a later make
 # does not run them again on their own result.
 eco_done = $(call results,$(1))/6_eco.done
+# The ECOs edit 6_1_fill.odb in place and read the last report's parasitics,
+# so a sequence that stopped part way starts again from the routed database
+# and its first extraction, kept aside when the sequence first starts.
+eco_start = \
+	routed=$(call results,$(1))/6_1_fill_routed; \
+	if [ -f $$routed.odb ] && [ ! $(call results,$(1))/5_route.odb -nt $$routed.odb ]; then \
+		cp $$routed.odb $(call results,$(1))/6_1_fill.odb && cp $$routed.spef $(call results,$(1))/6_final.spef; \
+	else \
+		cp $(call results,$(1))/6_1_fill.odb $$routed.odb && cp $(call results,$(1))/6_final.spef $$routed.spef; \
+	fi
 
 .PHONY: all synth place route views slice-views check-floorplan ci-flow
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix route-,$(LEVELS))
@@ -48,6 +58,7 @@ place-tag_slice: synth-tag_slice
 route-tag_slice: place-tag_slice
 	$(call orfs,tag_slice) finish
 	if [ ! -f $(call eco_done,tag_slice) ] || [ $(call results,tag_slice)/5_route.odb -nt $(call eco_done,tag_slice) ]; then \
+		$(call eco_start,tag_slice) || exit 1; \
 		$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt && \
 		$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair && \
 		$(call orfs,tag_slice) do-6_report do-gds && \
@@ -94,6 +105,7 @@ TOP_ECO_ROUNDS := 1 2 3 4
 route-sabugal_tag: place-sabugal_tag
 	$(call orfs,sabugal_tag) finish
 	if [ ! -f $(call eco_done,sabugal_tag) ] || [ $(call results,sabugal_tag)/5_route.odb -nt $(call eco_done,sabugal_tag) ]; then \
+		$(call eco_start,sabugal_tag) || exit 1; \
 		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt || exit 1; \
 		for round in $(TOP_ECO_ROUNDS); do \
 			$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_round$$round || exit 1; \

@@ -156,11 +156,18 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -repair
 
 # LEGALIZE
 # Cells of the routed design are locked while the new and resized ones find
-# their sites.
+# their sites. A resized cell that was FIRM, such as a tag port buffer or row
+# 1 repeater that took the next size up, is released for legalization too,
+# or it stays where it overlaps its neighbour (base top, DPL-0033).
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+    if {![dict exists $before $name]} {
+        continue
+    }
+    if {[lindex [dict get $before $name] 0] eq [$inst getMaster]} {
         $inst setPlacementStatus LOCKED
+    } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
     }
 }
 detailed_placement
@@ -172,7 +179,7 @@ if {[file exists $::env(BLOCK_DIR)/fabric_region.tcl]} {
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+    if {[dict exists $before $name]} {
         $inst setPlacementStatus [lindex [dict get $before $name] 2]
     }
 }
@@ -259,7 +266,7 @@ file delete -force $idle_file
 if {$added == 0 && $resized == 0 && $moved == 0 && [dict size $changed] == 0} {
     global_route -end_incremental
     close [open $idle_file w]
-    utl::info FLW 962 "ECO changed nothing, the database is not written again."
+    utl::info FLW 966 "ECO changed nothing, the database is not written again."
     exit
 }
 
