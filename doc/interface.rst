@@ -296,8 +296,10 @@ Lookups
 A lookup enters at a home-agent port and is steered by ``addr[2:0]`` to its
 slice. Each slice accepts at most one lookup per cycle, taking the two ports in
 turn when both have one for it. After ``rst_n`` the first such tie at each
-slice goes to port 0. A port holds a lookup that its slice cannot
-take, and the lookups behind it, until the slice takes it.
+slice goes to port 0. Each lookup that a slice takes passes the turn to the
+other port, whether or not that port had one waiting. A port holds a lookup
+that its slice cannot take, and the lookups behind it, until the slice takes
+it.
 
 The slice reads the set's tag block, decodes the eight ways and decides.
 

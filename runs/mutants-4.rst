@@ -70,7 +70,9 @@ What still survives
 
 All six remain.
 
-- Top 5: ``resets`` now ends with ``first_tie_after_reset``. After the last
+- Top 5 (the cause given here is wrong, see mutants-5: the fault is the
+  port 1 grant's ``turn_reg <= 1'b0`` at line 43, not the reset at line
+  39): ``resets`` now ends with ``first_tie_after_reset``. After the last
   core reset both ports send one line to each slice in the same cycle, as
   that slice's first lookup, four cycles per slice. The lookup taken first
   misses and the other waits for its tag write and hits, so port 0 must see

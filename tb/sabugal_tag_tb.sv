@@ -1261,6 +1261,7 @@ module sabugal_tag_tb;
   int bm_ready_percent = 100;
   int bm_stall_from = 0;
   int bm_stall_to = 0;
+  int bm_ready_period = 0;             // ready only at every such edge, 0 for every edge
   int bm_accepted = 0;
   int bm_wait_start = -1;
   logic [50:0] bm_held;
@@ -1311,6 +1312,16 @@ module sabugal_tag_tb;
   logic [7:0]  read_waiting = '0;       // a tag read waits for ready
   logic [25:0] read_held [8];
 
+  // Replays at the tag read port. A case marks the reads whose return it
+  // expects to be discarded. The release that ends such a return makes the
+  // replay owed, and from the next edge on no other read may be put on tag_rd
+  // until the set is read again. A read that appears at the edge of the
+  // release was chosen before the replay was queued.
+  bit          replay_watch [int];      // set key: the read in flight will be discarded
+  int          replay_owed [8][int];    // set: edge at which its release was seen
+  int          replays_seen = 0;
+  int          replays_owed_most = 0;
+
   function automatic void tag_port_edge(int slice);
     int          id;
     int          set;
@@ -1349,6 +1360,10 @@ module sabugal_tag_tb;
         id = owed[slice][position];
         owed[slice].delete(position);
         reads_ended[slice]++;
+        if (replay_watch.exists(key)) begin
+          fail($sformatf("slice %0d set %h: a read that the retirement should discard ended in a tag write", slice, set));
+          replay_watch.delete(key);
+        end
         if (outstanding_set.exists(key) && tag_reads[slice][outstanding_set[key]].accept_cycle < edge_count)
           fail($sformatf("slice %0d read set %h again before the tag write that ended its previous read", slice, set));
         hbm_memory[key] = data;
@@ -1363,10 +1378,33 @@ module sabugal_tag_tb;
         fail($sformatf("slice %0d release pulse with no returned read awaiting it", slice));
       end else begin
         id = owed[slice].pop_front();
-        if (set_key(slice, int'(tag_reads[slice][id].set)) == trace_key)
+        key = set_key(slice, int'(tag_reads[slice][id].set));
+        if (key == trace_key)
           $display("TRACE %0d: release", edge_count);
+        if (replay_watch.exists(key)) begin
+          replay_watch.delete(key);
+          replay_owed[slice][int'(tag_reads[slice][id].set)] = int'(edge_count);
+          if (replay_owed[slice].size() > replays_owed_most)
+            replays_owed_most = replay_owed[slice].size();
+        end
         reads_ended[slice]++;
         record_transaction(slice, id, 1'b0, '0);
+      end
+    end
+
+    // a new read on tag_rd while replays are owed must be one of them
+    if (tag_rd_valid[slice] && !read_waiting[slice]) begin
+      set = int'(tag_rd_set[20 * slice +: 20]);
+      if (replay_owed[slice].exists(set)) begin
+        replay_owed[slice].delete(set);
+        replays_seen++;
+      end else begin
+        foreach (replay_owed[slice][owed_set])
+          if (replay_owed[slice][owed_set] < int'(edge_count)) begin
+            fail($sformatf("slice %0d put set %h on tag_rd while the replay of set %h, owed since cycle %0d, was still waiting",
+                           slice, set, owed_set, replay_owed[slice][owed_set]));
+            break;
+          end
       end
     end
 
@@ -1535,7 +1573,8 @@ module sabugal_tag_tb;
         end
         ha_rsp_ready[p] <= (int'(edge_count) >= rsp_stall_until[p]) && chance(rsp_ready_percent[p]);
       end
-      bm_req_ready <= !(int'(edge_count) >= bm_stall_from && int'(edge_count) < bm_stall_to) && chance(bm_ready_percent);
+      bm_req_ready <= !(int'(edge_count) >= bm_stall_from && int'(edge_count) < bm_stall_to) && chance(bm_ready_percent)
+                      && (bm_ready_period == 0 || int'(edge_count) % bm_ready_period == 0);
     end
   end
 
@@ -1688,6 +1727,9 @@ module sabugal_tag_tb;
     uncertain_ways.delete();
     set_transactions.delete();
     untrack_all();
+    replay_watch.delete();
+    for (int s = 0; s < 8; s++)
+      replay_owed[s].delete();
   endtask
 
   task automatic fabric_reset(input int cycles);
@@ -2617,6 +2659,96 @@ module sabugal_tag_tb;
     end
   endtask
 
+  // Reads of one region take most of the in-flight table, and a failing
+  // return retires a way of the region while the rest are in flight. The
+  // slice's tag_rd_ready is held low from before the first return until
+  // after the last, so every later read of the region owes its replay at
+  // once. Lookups of another region wait beside them, and the walker keeps
+  // scrub reads owed, so a replay that lost its place would fall behind a
+  // scrub read or a lookup in a lower entry. With others_first, lookups of
+  // the other region take the lowest entries first and leave them free
+  // again, so the replays sit higher up and the waiting lookups below them.
+  // With failing_last, the failing read is sent last and takes the highest
+  // entry of the region instead of the lowest.
+  localparam int OWED_OTHERS = 8;
+
+  task automatic replays_owed_at_once(input int slice, input int region, input int other_region, input int reads,
+                                      input bit others_first, input bit failing_last);
+    logic [255:0] block;
+    logic [31:0]  data;
+    int           hold;
+    int           ready_again;
+    int           ready_before;
+    int           seen_before;
+    int           failing;
+    int           id;
+
+    // scrub of clean sets beside the case
+    slice_read(slice, SCRUB_SET, data);
+    for (int index = 0; index < 64; index++)
+      preload(slice, (int'(data[19:0]) + index) % 1048576, '0);
+    slice_write(slice, SCRUB_INTERVAL, 32'd24);
+    slice_write(slice, CTRL, 32'h1);
+    scrub_slice[slice] = 1'b1;
+
+    block = make_block(distinct_tags(), 8'b1101_1111, 8'h00, 7'(random32()));
+    hold = int'(edge_count) + 250;
+    if (others_first)
+      for (int i = 0; i < OWED_OTHERS; i++) begin
+        preload(slice, other_region * 512 + i, block);
+        id = send_lookup(i % 2, slice, other_region * 512 + i, 23'(random32()), 1'b0);
+      end
+    failing = failing_last ? reads - 1 : 0;
+    for (int i = 0; i < reads; i++) begin
+      preload(slice, region * 512 + i, block);
+      hold_until[set_key(slice, region * 512 + i)] = hold + ((i == failing) ? 0 : 12 + i);
+      id = send_lookup(i % 2, slice, region * 512 + i, 23'(random32()), 1'b0);
+      if (i % 2 == 1)
+        @(posedge clk);
+    end
+    inject_once[set_key(slice, region * 512 + failing)] = way_flips(5, 0, 1);
+
+    // port closed over the returns, with fresh lookups waiting
+    while (int'(edge_count) < hold - 40)
+      @(posedge clk);
+    for (int i = 0; i < reads; i++)
+      if (i == failing)
+        continue;
+      else if (!outstanding_set.exists(set_key(slice, region * 512 + i)))
+        fail($sformatf("slice %0d set %h: no read in flight 40 cycles before the failing return", slice, region * 512 + i));
+      else
+        replay_watch[set_key(slice, region * 512 + i)] = 1'b1;
+    ready_before = rd_ready_percent[slice];
+    rd_ready_percent[slice] = 0;
+    for (int i = 0; i < OWED_OTHERS; i++) begin
+      preload(slice, other_region * 512 + 16 + i, block);
+      id = send_lookup(i % 2, slice, other_region * 512 + 16 + i, 23'(random32()), 1'b0);
+    end
+    seen_before = replays_seen;
+    replays_owed_most = 0;
+    ready_again = hold + 12 + reads + 20;
+    while (int'(edge_count) < ready_again)
+      @(posedge clk);
+    rd_ready_percent[slice] = ready_before;
+    for (int waited = 0; waited < 500 && replay_owed[slice].size() > 0; waited++)
+      @(posedge clk);
+    slice_write(slice, CTRL, 32'h0);
+    scrub_slice[slice] = 1'b0;
+    wait_idle(2000);
+
+    $display("slice %0d replays: %0d owed at once with tag_rd_ready low, %0d read again", slice, replays_owed_most,
+             replays_seen - seen_before);
+    if (replays_owed_most != reads - 1 || replays_seen - seen_before != reads - 1)
+      fail($sformatf("slice %0d: %0d replays owed at once and %0d read again, expected %0d of each", slice, replays_owed_most,
+                     replays_seen - seen_before, reads - 1));
+    foreach (replay_watch[key])
+      fail($sformatf("slice %0d set %h: the read in flight across the retirement never ended", key / 1048576, key % 1048576));
+    replay_watch.delete();
+    foreach (replay_owed[slice][set])
+      fail($sformatf("slice %0d set %h: a replay owed since cycle %0d was never read", slice, set, replay_owed[slice][set]));
+    replay_owed[slice].delete();
+  endtask
+
   task automatic test_errors();
     int           id;
     int           ids [$];
@@ -2725,6 +2857,9 @@ module sabugal_tag_tb;
     ids.delete();
 
     retirement_over_many_reads(0, 33);
+    replays_owed_at_once(4, 70, 71, 28, 1'b1, 1'b0);
+    replays_owed_at_once(4, 72, 73, 29, 1'b0, 1'b0);
+    replays_owed_at_once(4, 74, 75, 31, 1'b0, 1'b1);
     queue_refill(1, 60);
 
     // a full retirement queue: 24 regions fail in 24 cycles
@@ -2853,6 +2988,7 @@ module sabugal_tag_tb;
     full_table();
     bm_latency(2, 90);
     bm_turns(300);
+    bm_order(400);
   endtask
 
   // BACKING-MEMORY PATH
@@ -2933,6 +3069,82 @@ module sabugal_tag_tb;
              bm_turn_rounds, bm_turn_longest, counts[0], counts[1], counts[2], counts[3], counts[4], counts[5], counts[6], counts[7]);
     if (bm_turn_rounds < 400)
       fail($sformatf("backing-memory turns: only %0d waits checked with every slice busy", bm_turn_rounds));
+  endtask
+
+  // The slice that the bm_req rule puts after previous among those waiting.
+  // next slice on bm_req after previous
+  function automatic int turn_after(int previous, logic [7:0] waiting);
+    for (int step = 1; step <= 8; step++)
+      if (waiting[(previous + step) % 8])
+        return (previous + step) % 8;
+    return -1;
+  endfunction
+
+  // Order on bm_req while records of several slices wait. Each round sends
+  // one clean miss to each of five slices with bm_req held off. The first
+  // slice's FILL reaches the arbiter alone and the second's alone ten cycles
+  // later, so both are taken on arrival and fill the output stage. The other
+  // three arrive together and wait. bm_req_ready then comes once every 12
+  // cycles, and each acceptance lets the arbiter take one more record, at a
+  // time when everything still waiting has long been there. The second slice
+  // is two above the first and the others lie on both sides of it, and the
+  // rounds move the pattern through all eight slices.
+  task automatic bm_order(input int first_set);
+    logic [255:0] block;
+    int           hold;
+    int           id;
+    int           order [5];
+    int           want [$];
+    logic [7:0]   waiting;
+    int           previous;
+    string        got_text;
+    string        want_text;
+
+    for (int base = 0; base < 8; base++) begin
+      order[0] = base;
+      order[1] = (base + 2) % 8;
+      order[2] = (base + 1) % 8;
+      order[3] = (base + 4) % 8;
+      order[4] = (base + 6) % 8;
+      wait_idle(1000);
+      bm_accept_slice.delete();
+      hold = int'(edge_count) + 80;
+      bm_stall_from = int'(edge_count);
+      bm_stall_to = hold + 50;
+      bm_ready_period = 12;
+      for (int i = 0; i < 5; i++) begin
+        block = make_block(distinct_tags(), 8'b1111_1011, 8'h00, 7'(random32()));
+        preload(order[i], first_set + base, block);
+        hold_until[set_key(order[i], first_set + base)] = hold + 10 * ((i < 2) ? i : 2);
+        id = send_lookup(i % 2, order[i], first_set + base, 23'(random32()), 1'b0);
+        if (i % 2 == 1)
+          @(posedge clk);
+      end
+      while (bm_accept_slice.size() < 5 && int'(edge_count) < hold + 200)
+        @(posedge clk);
+      bm_ready_period = 0;
+      wait_idle(1000);
+
+      want.delete();
+      want.push_back(order[0]);
+      want.push_back(order[1]);
+      waiting = 8'(1 << order[2]) | 8'(1 << order[3]) | 8'(1 << order[4]);
+      previous = order[1];
+      while (waiting != 0) begin
+        previous = turn_after(previous, waiting);
+        want.push_back(previous);
+        waiting[previous] = 1'b0;
+      end
+      got_text = "";
+      want_text = "";
+      foreach (bm_accept_slice[i])
+        got_text = {got_text, $sformatf(" %0d", bm_accept_slice[i])};
+      foreach (want[i])
+        want_text = {want_text, $sformatf(" %0d", want[i])};
+      if (got_text != want_text)
+        fail($sformatf("bm_req order: records of slices%s, expected%s, since the next after a record of slice s comes from the first slice waiting in s+1 to 7, then 0 to s",
+                       got_text, want_text));
+    end
   endtask
 
   // Both ports send a lookup of one line to one slice in the same cycle. The
@@ -3598,31 +3810,39 @@ module sabugal_tag_tb;
   // of every slice after rst_n. The lookup taken first misses and the other
   // waits for its tag write and hits, so port 0 must see the miss. The pairs
   // go four cycles apart because a lookup still waiting at a port would let
-  // the other port reach the next slice alone.
+  // the other port reach the next slice alone. A second tie follows at every
+  // slice. Port 1's lookup was the last one taken there, so the turn is back
+  // at port 0 and port 0 must see the miss again.
   task automatic first_tie_after_reset();
     int          ids [8][2];
+    int          set;
     logic [22:0] tag;
+    string       name;
 
-    initialize(8'hFF, 700, 707, 8'h00);
-    for (int s = 0; s < 8; s++) begin
-      preload(s, 700 + s, make_block(distinct_tags(), 8'b0111_1110, 8'h00, 7'(random32())));
-      tag = choose_tag(s, 700 + s, 0);
-      ids[s][0] = send_lookup(0, s, 700 + s, tag, 1'b0);
-      ids[s][1] = send_lookup(1, s, 700 + s, tag, 1'b0);
-      wait_cycles(4);
-      if (!lookups[0][ids[s][0]].valid || !lookups[1][ids[s][1]].valid
-          || lookups[0][ids[s][0]].accept_cycle != lookups[1][ids[s][1]].accept_cycle)
-        fail($sformatf("first tie after rst_n: the two lookups of slice %0d were not accepted in the same cycle", s));
-    end
+    initialize(8'hFF, 700, 715, 8'h00);
+    for (int round = 0; round < 2; round++) begin
+      name = (round == 0) ? "first tie after rst_n" : "second tie after rst_n";
+      for (int s = 0; s < 8; s++) begin
+        set = 700 + 8 * round + s;
+        preload(s, set, make_block(distinct_tags(), 8'b0111_1110, 8'h00, 7'(random32())));
+        tag = choose_tag(s, set, 0);
+        ids[s][0] = send_lookup(0, s, set, tag, 1'b0);
+        ids[s][1] = send_lookup(1, s, set, tag, 1'b0);
+        wait_cycles(4);
+        if (!lookups[0][ids[s][0]].valid || !lookups[1][ids[s][1]].valid
+            || lookups[0][ids[s][0]].accept_cycle != lookups[1][ids[s][1]].accept_cycle)
+          fail($sformatf("%s: the two lookups of slice %0d were not accepted in the same cycle", name, s));
+      end
 
-    for (int s = 0; s < 8; s++) begin
-      wait_outcome(0, ids[s][0]);
-      wait_outcome(1, ids[s][1]);
-      if (outcomes[0][ids[s][0]].hit || !outcomes[1][ids[s][1]].hit)
-        fail($sformatf("first tie after rst_n: slice %0d answered port 0 with hit %0d and port 1 with hit %0d, so port 0 was not taken first",
-                       s, outcomes[0][ids[s][0]].hit, outcomes[1][ids[s][1]].hit));
+      for (int s = 0; s < 8; s++) begin
+        wait_outcome(0, ids[s][0]);
+        wait_outcome(1, ids[s][1]);
+        if (outcomes[0][ids[s][0]].hit || !outcomes[1][ids[s][1]].hit)
+          fail($sformatf("%s: slice %0d answered port 0 with hit %0d and port 1 with hit %0d, so port 0 was not taken first",
+                         name, s, outcomes[0][ids[s][0]].hit, outcomes[1][ids[s][1]].hit));
+      end
+      wait_idle(500);
     end
-    wait_idle(500);
   endtask
 
   task automatic test_resets();
