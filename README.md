@@ -41,8 +41,8 @@ ran on the same top databases. Runs are listed in
 | lookup rate, two saturated slices, scrub floor on (`bench_slice_lookups_per_us`) | at least 500 | 534.3 | 534.3; with a walk running 514.2 to 528.8 (runs/final-bench-1.rst) | met |
 | hit latency (`bench_hit_latency_cycles`) | at most 9 | 7 | 7 | met |
 | RTL coverage, slice run (lines, branches) | at least 90% | 99.3%, 98.1% | 99.3%, 98.2% | met |
-| mutants caught, slice (all, control) | as sign-off asks | 93.3%, 95.0% | 93.3%, 95.0% | met |
-| mutants caught, top (all, control) | as sign-off asks | 90.0%, 95.0% | 90.0%, 95.0% | met |
+| mutants caught, slice (all, control) | as sign-off asks | 93.3%, 95.0%; with the bench of `43c0254` 93.3%, 100% (`mutants-5`) | 93.3%, 95.0% | met |
+| mutants caught, top (all, control) | as sign-off asks | 90.0%, 95.0%; with the bench of `43c0254` 96.7%, 100% (`mutants-5`) | 90.0%, 95.0% | met |
 | slice setup and hold, SS/TT/FF | 0 ps | +11.7 ps, +10.3 ps | +3.8 ps, +6.3 ps | met |
 | slice utilization (cells over core less SRAMs) | 50% base, 54% final | 49.4% | 50.8% | met |
 | slice outline and pins | 16,420 um2; final as base | 16,418 um2 | 16,418 um2; `[frozen]` pins, order, outline: 0 changes | met |
@@ -110,24 +110,26 @@ Open:
   the final slice takes 140 ps more behind that pin than the base, and the
   top, placed with the base slice's views, spends 409 ps against the
   200 ps that the specification gives it (runs/final-top-1.rst).
-- `make signoff` has not been run from a clean checkout to the end; its
-  steps were run one by one, and the tops' ECO rounds by the same scripts
-  in the order that `make route` now runs them. A clean run takes longer
-  than one working session and has to be resumed. One was started on a
-  new machine in a fresh clone of `63493e6` (runs/clean-signoff-1.rst).
-  Both slices were rebuilt to GDS in it with the committed figures (base
-  +61.6 ps setup and +14.8 ps hold in the flow's final report, 49.4%; final
-  50.8%), and both tops had reached their first ECO round when this was
-  written. No sign-off run of it has finished.
-- Mutants: slice 28 of 30 and top 27 of 30 killed (runs/mutants-4.rst,
-  the draw at `63493e6`). Slice survivor 7 is proved equal to the RTL
-  (`make prove-mutant`). For top survivors 2 and 5 the interface note now
-  fixes the outcome they change. A check for survivor 5 now ends the
-  `resets` run and passes on the RTL, but it passes on the faulty copy
-  too, so it is a listed miss. The checks for survivor 2, for the replay order (slice 103, top
-  104) and for slice 13 are planned there and not written.
-  Top survivor 22 needs a full scrub pass, reached only by
-  `+test=scrub_wrap` outside the twelve runs.
+- `make signoff` has not been run from a clean checkout to the end. It
+  now runs its steps as a graph, both revisions side by side
+  (runs/clean-signoff-2.rst). In the latest clean run, started from an
+  empty build folder at `506b606`, both slices were rebuilt and signed
+  off (SIGNOFF PASS, base and final, with the figures of the release
+  runs within 0.2 ps), and both tops were routed. The base top's first
+  ECO round then stopped on two overlapping row 1 repeaters (DPL-0033),
+  which the ECO now prevents (`dd7823f`). A top ECO round routes the whole
+  top again and takes 60 to 90 minutes, so the four rounds do not fit
+  into one working session with the rest of the run, and no top of the
+  clean run has reached sign-off.
+- Mutants (runs/mutants-5.rst, bench of `43c0254`): slice 28 of 30 and
+  top 29 of 30 killed, control mutants 100% at both levels. Slice
+  survivor 7 is proved equal to the RTL (`make prove-mutant`). Slice
+  survivor 13 has its outcome fixed in the specification (Scrub and
+  initialization), and no check of it is written. Top survivor 22 needs a
+  full scrub pass, reached only by `+test=scrub_wrap` outside the twelve
+  runs. The new replay-order check misses its fault at 4 of slice 4's 40
+  in-flight entries, and `review` at seeds 2 and 4 fails the existing
+  in-flight table check; both are listed misses.
 
 Closed in this work:
 
