@@ -96,11 +96,17 @@ place-sabugal_tag: synth-sabugal_tag slice-views
 
 # The top's routed database gets repair rounds after the swaps: hold, slew,
 # capacitance and clock leaves with the extracted parasitics of the round
-# before, rerouting only the nets that changed. Each round clears most of
+# before. The nets that changed lose their wires, and the router goes over
+# the whole top to route them again. Each round clears most of
 # what the one before left (runs/top-eco-rounds.rst), and a last swap round
-# takes the setup misses that the repairs leave. A round that changes
-# nothing ends the rounds.
+# takes the setup misses that the repairs leave. After the first round,
+# another runs only while the final report shows a hold, slew, capacitance
+# or fanout violation or the round's router left violations, since each
+# round takes an hour or more (runs/clean-signoff-2.rst). A round that
+# changes nothing ends the rounds too.
 TOP_ECO_ROUNDS := 1 2 3 4
+top_eco_metrics = build/sabugal_tag/logs/asap7/sabugal_tag/$(REVISION)/6_report.json
+top_eco_drc = build/sabugal_tag/reports/asap7/sabugal_tag/$(REVISION)/eco_repair_drc.rpt
 
 route-sabugal_tag: place-sabugal_tag
 	$(call orfs,sabugal_tag) finish
@@ -108,9 +114,12 @@ route-sabugal_tag: place-sabugal_tag
 		$(call eco_start,sabugal_tag) || exit 1; \
 		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt || exit 1; \
 		for round in $(TOP_ECO_ROUNDS); do \
+			rm -f $(top_eco_drc); \
 			$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_round$$round || exit 1; \
 			if [ -f $(call results,sabugal_tag)/eco_repair.idle ]; then echo "ECO round $$round changed nothing, later rounds skipped"; break; fi; \
 			$(call orfs,sabugal_tag) do-6_report || exit 1; \
+			python3 scripts/eco_round_needed.py $(top_eco_metrics) $(top_eco_drc); \
+			case $$? in 0) ;; 1) break ;; *) exit 1 ;; esac; \
 		done; \
 		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_last && \
 		$(call orfs,sabugal_tag) do-6_report do-gds && \
