@@ -85,15 +85,34 @@ again at 23:31, was in its first clean-up pass by then.
 
 At that rate the four rounds take longer than the slices, the top's
 placement and its routing together, and the clean run of both revisions
-does not fit into one working session as the flow stands. What we take
-from this for the next run:
+does not fit into one working session as the flow stands. The rounds after the first were set from the history of the top's ECO
+script (runs/top-eco-rounds.rst), where each round mended something the
+one before had left. Since ``763ff34`` a round after the first runs only
+while the final report after the round before shows a hold miss, a slew,
+capacitance or fanout violation, or the round's router left violations
+(``scripts/eco_round_needed.py`` on the report's metrics and the router's
+violation list), still four at most. This run was started before that
+change and runs all four rounds.
 
-- A clean-up pass is only needed where a round is the last. In an earlier
-  round the next round's own routing meets the same violations again.
-- The rounds after the first were set from the history of the top's ECO
-  script (runs/top-eco-rounds.rst), where each round mended something the
-  one before had left. The figures of the final report after each round of
-  this run show which of them the present script still needs.
+Violations at the west edge of u_slice5
+---------------------------------------
 
-Neither change is made yet, since the run above is the only one that can
-show it.
+The violations that the clean-up passes route again are the same ones that
+the full route left, at x = 330 um, the west edge of ``u_slice5``:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: inst:u_slice5 net:net13517
+       bbox = (329.9940, 158.1660) - (330.0070, 158.1840) on Layer M2      (base, 5_route)
+   violation type: Short
+       srcs: obstruction:  net:net13527
+       bbox = (329.9730, 204.0320) - (330.0480, 204.0640) on Layer M6      (final, 5_route)
+
+``net13517`` joins a gate in the column channel (x = 327.1 um, y = 245.7
+um) to a buffer 93 um further south, and has a wire on M2 at the slice's
+edge, 6 nm from the slice's obstruction. Every pass since the full route
+has left one to seven violations of this kind on two nets of each top, so
+they cost each round its two clean-up passes. In the earlier databases
+they were gone only after the fourth round (runs/top-eco-rounds.rst). The cause is not yet found; it is the same
+place as the M6 short of top-signoff-4.
