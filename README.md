@@ -118,9 +118,11 @@ Open:
   runs within 0.2 ps), and both tops were routed. The base top's first
   ECO round then stopped on two overlapping row 1 repeaters (DPL-0033),
   which the ECO now prevents (`dd7823f`). A top ECO round routes the whole
-  top again and takes 60 to 90 minutes, so the four rounds do not fit
-  into one working session with the rest of the run, and no top of the
-  clean run has reached sign-off.
+  top again and takes an hour or more, so four rounds do not fit into one
+  working session with the rest of the run, and no top of the clean run
+  has reached sign-off. Since `763ff34` a round after the first runs only
+  while the report shows something to repair; that change has not yet
+  been through a run.
 - Mutants (runs/mutants-5.rst, bench of `43c0254`): slice 28 of 30 and
   top 29 of 30 killed, control mutants 100% at both levels. Slice
   survivor 7 is proved equal to the RTL (`make prove-mutant`). Slice
@@ -189,7 +191,7 @@ off.
 |---|---|
 | `make ci` | the test command (about 15 minutes): model tests, function checks of both levels, the slice flow through global placement with its constraint and floorplan checks, early constraint checks of both levels |
 | `make place` | both levels through detailed placement, with the slice views for the top |
-| `make route` | both levels to GDS (`REVISION=base` or `final`), each routed database mended by the threshold-voltage ECO and the hold, slew, capacitance, setup and clock-leaf ECO (four rounds and a last swap round at the top); the slice's views from its final database |
+| `make route` | both levels to GDS (`REVISION=base` or `final`), each routed database mended by the threshold-voltage ECO and the hold, slew, capacitance, setup and clock-leaf ECO (up to four rounds, while the report shows a repair left to do, and a last swap round at the top); the slice's views from its final database |
 | `make signoff` | both revisions of both levels from a clean checkout to GDS, `signoff run` on each configuration, the hand-off views, the own checks, the revision comparison and a summary (hours, outside CI); the revisions run side by side, and the slice's sign-off while the top is built |
 | `make final` | the final revision's tree in build/final (`eco/apply.sh`) and the check of its generated sign-off configurations |
 | `make final-bench`, `make final-model` | the final revision's directed cases one by one, and its reference model and Murphi pipeline model |
