@@ -94,6 +94,19 @@ capacitance or fanout violation, or the round's router left violations
 violation list), still four at most. This run was started before that
 change and runs all four rounds.
 
+The final top's first round ended at about 00:55. Its final report and
+the script's reading of it:
+
+.. code-block:: text
+
+   finish__timing__setup__ws 10.46   finish__timing__hold__ws -3.67
+   finish__timing__drv__max_slew 0   max_cap 0   max_fanout 0
+   eco_round_needed: another round: hold slack -3.66926, 11 router violations
+
+Its second round added 16 hold buffers (17 endpoints under the 15 ps
+margin) and created 18 nets again whose wires the hold buffers had split,
+so that the router routes them.
+
 Violations at the west edge of u_slice5
 ---------------------------------------
 
