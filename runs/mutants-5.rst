@@ -104,9 +104,7 @@ What is still open
   only ``+test=scrub_wrap`` reaches.
 - Slice survivor 7 is proved equal to the RTL (mutants-4), and the
   sign-off command still counts it.
-- Slice survivor 13: the specification now says when a scrub read owed
-  right after a take may go ahead of a lookup (section Scrub and
-  initialization). No check of it is written.
+- Slice survivor 13 is killed since the addendum below.
 - ``review`` at seeds 2 and 4 fails the existing ``full_table`` check
   ("slice 0 holds only 17/21 live entries"), with the bench as it was
   before these changes too. Sign-off runs ``review`` at seed 1 only. The
@@ -114,3 +112,31 @@ What is still open
 - The faulty copies were built by hand (one line changed under a build
   folder, slice 4 only where a parameter selects it); the runs above on
   them are by hand, not by the sign-off command.
+
+Addendum: slice survivor 13
+---------------------------
+
+A check at the tag read port (``scrub_watch_edge``) fails when a scrub
+read of a slice appears on ``tag_rd`` in the cycle right after the one
+before it while a lookup waits at Q1. A lookup counts as waiting when more
+lookups were taken at the home-agent pins five cycles earlier than were
+read on ``tag_rd`` by the cycle before. The directed case ``scrub_turn``
+in ``review`` runs slice 1 with scrub intervals of 2, 3 and 4 under a
+stream of lookups from port 0, and fails if the watch judged nothing.
+The watch judges only under that case's conditions (one port, clean data,
+``tag_rd_ready`` always high).
+
+.. code-block:: text
+
+   signoff run signoff/tag_slice.toml --only lock,design,bench,mutants --out build/mut6/slice -j 4
+   PASS  bench        15 of 15 items passed, 200 s
+   PASS  mutants      2 of 2 items passed, 294 s
+           note: survivor 7 (all): rtl/slice_cfg.v:104: ... u_cfg.requested
+   signoff run signoff/sabugal_tag.toml -D slice_netlist=rtl/tag_slice.v --only lock,design,bench --out build/mut6/top -j 4
+   PASS  bench        16 of 16 items passed, 102 s
+
+The slice now kills 29 of 30 (96.7%), and its one survivor is proved equal
+to the RTL. On a copy with the fault, ``review`` fails with ``slice 1 put
+the scrub read of set 0000002f on tag_rd at cycle 10245, the cycle after
+the previous scrub read, while a lookup waited at Q1``; that copy was built
+by hand at -O0. The top's mutant check was not run again with this bench.

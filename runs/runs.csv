@@ -58,5 +58,5 @@ final-slice-release-1,2026-12-22,541597c,tag_slice (final),sign-off --release (P
 views-1,2026-12-22,a4645e5,both levels and revisions,hand-off views (make views),-,-,-,-,-,-,-,-
 mutants-4,2026-12-22,63493e6,both levels,mutant check (slice 28 of 30; top 27 of 30),-,-,-,-,-,-,-,-
 clean-signoff-1,2026-12-22,63493e6,both levels and revisions,make signoff from a fresh clone: slices to GDS; tops in ECO round 1 (not finished),61.6,0.0,14.8,-,-,-,49.4,46801
-mutants-5,2026-12-23,43c0254,both levels,mutant check with the replay-order; bm_req-order and second-tie checks (slice 28 of 30; top 29 of 30),-,-,-,-,-,-,-,-
+mutants-5,2026-12-23,43c0254,both levels,mutant check with the replay-order; bm_req-order and second-tie checks (slice 28 then 29 of 30; top 29 of 30),-,-,-,-,-,-,-,-
 clean-signoff-2,2026-12-23,506b606,both levels and revisions,make signoff from a fresh clone as a graph: both slices SIGNOFF PASS; tops routed; base top ECO round 1 stopped on DPL-0033 (fixed in dd7823f); ECO rounds still running at landing,11.9,0.0,10.4,-,-,-,49.4,46801

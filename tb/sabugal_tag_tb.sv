@@ -1465,6 +1465,122 @@ module sabugal_tag_tb;
     tag_rd_ready[slice] <= chance(rd_ready_percent[slice]);
   endfunction
 
+  // SCRUB TURN AT Q1
+  // Two scrub reads of a slice never leave tag_rd in consecutive cycles while
+  // a lookup waits at Q1, since a read owed right after a take goes ahead of
+  // it two cycles after the take at the earliest. The watch judges only while
+  // reads reach tag_rd in the order Q1 took them: an idle slice when armed,
+  // tag_rd_ready high, clean returns and lookups from port 0 to sets of their
+  // own. A lookup taken at the pins in cycle c is at Q0 by c+2 unless Q0 holds
+  // another, and a lookup popped at Q1 in cycle q is on tag_rd in q+2, so more
+  // lookups taken by cycle r-5 than read by r-1 put one at Q0 when Q1 took the
+  // read of cycle r.
+  localparam int SCRUB_WATCH_LAG = 5;
+
+  int    scrub_watch_slice = -1;
+  int    scrub_watch_next;                   // set the walker reads next
+  bit    scrub_watch_valid;
+  bit    scrub_watch_drained;                // tag_rd seen empty since arming
+  string scrub_watch_lost;
+  int    scrub_watch_taken [16];             // lookups taken at the pins, by edge
+  int    scrub_watch_total;
+  int    scrub_watch_lookup_reads;
+  int    scrub_watch_last_scrub;             // edge of the previous scrub read
+  int    scrub_watch_scrubs;
+  int    scrub_watch_behind [int];           // gap to the previous scrub read: count, lookup waiting
+  bit    scrub_watch_sets [int];             // lookup sets, 1 once read
+
+  function automatic void scrub_watch_arm(int slice, int first_scrub_set);
+    scrub_watch_slice = slice;
+    scrub_watch_next = first_scrub_set;
+    scrub_watch_valid = 1'b1;
+    scrub_watch_drained = 1'b0;
+    scrub_watch_lost = "";
+    foreach (scrub_watch_taken[i])
+      scrub_watch_taken[i] = 0;
+    scrub_watch_total = 0;
+    scrub_watch_lookup_reads = 0;
+    scrub_watch_last_scrub = -1;
+    scrub_watch_scrubs = 0;
+    scrub_watch_behind.delete();
+    scrub_watch_sets.delete();
+  endfunction
+
+  function automatic void scrub_watch_stop(string reason);
+    if (scrub_watch_valid)
+      scrub_watch_lost = $sformatf("%s at cycle %0d", reason, edge_count);
+    scrub_watch_valid = 1'b0;
+  endfunction
+
+  function automatic void scrub_watch_edge();
+    int           slice;
+    int           set;
+    int           waiting;
+    int           gap;
+    logic [25:0]  data;
+    int           result;
+    logic [255:0] block;
+
+    slice = scrub_watch_slice;
+    if (slice < 0)
+      return;
+
+    // lookups taken at the pins
+    for (int p = 0; p < 2; p++)
+      if (ha_req_valid[p] && ha_req_ready[p] && int'(ha_req_addr[p][2:0]) == slice) begin
+        set = int'(ha_req_addr[p][22:3]);
+        if (p != 0)
+          scrub_watch_stop("a lookup on port 1");
+        else if (scrub_watch_sets.exists(set) || set == scrub_watch_next)
+          scrub_watch_stop($sformatf("a second lookup or scrub read of set %h", set));
+        scrub_watch_sets[set] = 1'b0;
+        scrub_watch_total++;
+      end else if (ha_req_valid[p] && ha_req_ready[p]) begin
+        scrub_watch_stop($sformatf("a lookup of slice %0d", int'(ha_req_addr[p][2:0])));
+      end
+    scrub_watch_taken[edge_count % 16] = scrub_watch_total;
+
+    // returns that could retire a way
+    if (tag_rsp_valid[slice]) begin
+      block = tag_rsp_data[256 * slice +: 256];
+      for (int w = 0; w < 8; w++) begin
+        secded_decode(block[32 * w +: 32], data, result);
+        if (result != DECODE_CLEAN)
+          scrub_watch_stop("a return with a failing way");
+      end
+    end
+
+    // reads on tag_rd
+    if (!tag_rd_ready[slice]) begin
+      scrub_watch_stop("tag_rd_ready low");
+    end else if (!tag_rd_valid[slice]) begin
+      scrub_watch_drained = 1'b1;
+    end else begin
+      set = int'(tag_rd_set[20 * slice +: 20]);
+      if (scrub_watch_sets.exists(set)) begin
+        if (scrub_watch_sets[set])
+          scrub_watch_stop($sformatf("a second read of set %h", set));
+        scrub_watch_sets[set] = 1'b1;
+        scrub_watch_lookup_reads++;
+      end else if (set == scrub_watch_next) begin
+        scrub_watch_next = (set + 1) % 1048576;
+        scrub_watch_scrubs++;
+        waiting = scrub_watch_taken[(edge_count - SCRUB_WATCH_LAG) % 16] - scrub_watch_lookup_reads;
+        gap = int'(edge_count) - scrub_watch_last_scrub;
+        if (scrub_watch_valid && scrub_watch_drained && scrub_watch_last_scrub >= 0
+            && edge_count >= SCRUB_WATCH_LAG && waiting > 0) begin
+          scrub_watch_behind[gap] = scrub_watch_behind.exists(gap) ? scrub_watch_behind[gap] + 1 : 1;
+          if (gap == 1)
+            fail($sformatf("slice %0d put the scrub read of set %h on tag_rd at cycle %0d, the cycle after the previous scrub read, while a lookup waited at Q1",
+                           slice, set, edge_count));
+        end
+        scrub_watch_last_scrub = int'(edge_count);
+      end else begin
+        scrub_watch_stop($sformatf("a read of set %h, neither a lookup nor the next scrub set %h", set, scrub_watch_next));
+      end
+    end
+  endfunction
+
   // Outputs that a reset must hold at 0.
   function automatic void check_reset_outputs();
     if (ha_req_ready != 0)
@@ -1488,6 +1604,8 @@ module sabugal_tag_tb;
       if (scan_enable)
         core_reset_edges = 0;
       read_waiting = '0;
+      if (scrub_watch_slice >= 0)
+        scrub_watch_stop("rst_n");
       // Outputs fall at the first edge of a reset, so the values sampled at
       // the second edge must already be 0.
       if (checks_on && core_reset_edges >= 2)
@@ -1510,6 +1628,7 @@ module sabugal_tag_tb;
       // tag ports
       for (int s = 0; s < 8; s++)
         tag_port_edge(s);
+      scrub_watch_edge();
 
       // backing memory
       if (bm_req_valid) begin
@@ -2882,6 +3001,93 @@ module sabugal_tag_tb;
 
   // DESIGN-REVIEW CASES
 
+  // SCRUB READ OWED RIGHT AFTER A TAKE
+  // At a short interval the walker's interval often ends in the cycle of a
+  // take, while lookups to fresh sets from port 0 keep one waiting at Q1.
+  // Short tag latencies keep entries free, so Q1 takes something every cycle.
+  int scrub_turn_offset = 0;
+  int scrub_turn_behind_take = 0;            // scrub reads two cycles behind the previous one
+
+  task automatic scrub_turn(input int slice, input int interval, input int cycles);
+    logic [31:0]  data;
+    logic [255:0] block;
+    logic [25:0]  way_data;
+    int           result;
+    int           first_scrub;
+    int           set;
+    int           stop;
+    int           low_before;
+    int           high_before;
+    int           single_before;
+    int           double_before;
+    int           ready_before;
+    int           judged;
+
+    wait_idle(3000);
+    low_before = latency_low[slice];
+    high_before = latency_high[slice];
+    single_before = single_flip_permille[slice];
+    double_before = double_flip_permille[slice];
+    ready_before = rd_ready_percent[slice];
+    rd_ready_percent[slice] = 100;
+    latency_low[slice] = 10;
+    latency_high[slice] = 16;
+    set_injection(8'(1 << slice), 0, 0);
+    slice_write(slice, SCRUB_INTERVAL, 32'(interval));
+    slice_read(slice, SCRUB_SET, data);
+    first_scrub = int'(data[19:0]);
+
+    // clean blocks ahead of the walker
+    for (int i = 0; i < cycles / 2 + 64; i++) begin
+      bit clean;
+      set = (first_scrub + i) % 1048576;
+      clean = hbm_memory.exists(set_key(slice, set));
+      block = hbm_block(slice, set);
+      for (int w = 0; w < 8 && clean; w++) begin
+        secded_decode(block[32 * w +: 32], way_data, result);
+        clean = (result == DECODE_CLEAN);
+      end
+      if (!clean)
+        preload(slice, set, '0);
+    end
+
+    scrub_watch_arm(slice, first_scrub);
+    slice_write(slice, CTRL, 32'h1);
+    scrub_slice[slice] = 1'b1;
+    stop = int'(edge_count) + cycles;
+    while (int'(edge_count) < stop) begin
+      @(posedge clk);
+      while (request_queue[0].size() < 4) begin
+        set = (first_scrub + 20'h80000 + scrub_turn_offset) % 1048576;
+        preload(slice, set, full_block(0));
+        if (send_lookup(0, slice, set, choose_tag(slice, set, 100), 1'b0) < 0)
+          break;
+        scrub_turn_offset++;
+      end
+    end
+    slice_write(slice, CTRL, 32'h0);
+    scrub_slice[slice] = 1'b0;
+    wait_idle(3000);
+    scrub_watch_slice = -1;
+
+    latency_low[slice] = low_before;
+    latency_high[slice] = high_before;
+    set_injection(8'(1 << slice), single_before, double_before);
+    rd_ready_percent[slice] = ready_before;
+
+    judged = 0;
+    foreach (scrub_watch_behind[gap])
+      judged += scrub_watch_behind[gap];
+    if (scrub_watch_behind.exists(2))
+      scrub_turn_behind_take += scrub_watch_behind[2];
+    $display("scrub turn, slice %0d interval %0d: %0d scrub reads, %0d of them with a lookup waiting, %0d two cycles behind the previous one",
+             slice, interval, scrub_watch_scrubs, judged, scrub_watch_behind.exists(2) ? scrub_watch_behind[2] : 0);
+    if (!scrub_watch_valid)
+      fail($sformatf("scrub turn: the watch of slice %0d stopped judging on %s", slice, scrub_watch_lost));
+    if (judged == 0)
+      fail($sformatf("scrub turn: no scrub read of slice %0d was judged with a lookup waiting", slice));
+  endtask
+
   task automatic test_review();
     int           id;
     int           id_a;
@@ -2989,6 +3195,14 @@ module sabugal_tag_tb;
     bm_latency(2, 90);
     bm_turns(300);
     bm_order(400);
+
+    // scrub read owed in the cycle of a take, lookup waiting
+    scrub_turn_behind_take = 0;
+    scrub_turn(1, 2, 3000);
+    scrub_turn(1, 3, 1500);
+    scrub_turn(1, 4, 1500);
+    if (scrub_turn_behind_take == 0)
+      fail("scrub turn: no scrub read was owed in the cycle its predecessor was taken with a lookup waiting");
   endtask
 
   // BACKING-MEMORY PATH

@@ -41,7 +41,7 @@ ran on the same top databases. Runs are listed in
 | lookup rate, two saturated slices, scrub floor on (`bench_slice_lookups_per_us`) | at least 500 | 534.3 | 534.3; with a walk running 514.2 to 528.8 (runs/final-bench-1.rst) | met |
 | hit latency (`bench_hit_latency_cycles`) | at most 9 | 7 | 7 | met |
 | RTL coverage, slice run (lines, branches) | at least 90% | 99.3%, 98.1% | 99.3%, 98.2% | met |
-| mutants caught, slice (all, control) | as sign-off asks | 93.3%, 95.0%; with the bench of `43c0254` 93.3%, 100% (`mutants-5`) | 93.3%, 95.0% | met |
+| mutants caught, slice (all, control) | as sign-off asks | 93.3%, 95.0%; with the bench of `43c0254` 93.3%, 100%, and of the next commit 96.7% (`mutants-5`) | 93.3%, 95.0% | met |
 | mutants caught, top (all, control) | as sign-off asks | 90.0%, 95.0%; with the bench of `43c0254` 96.7%, 100% (`mutants-5`) | 90.0%, 95.0% | met |
 | slice setup and hold, SS/TT/FF | 0 ps | +11.7 ps, +10.3 ps | +3.8 ps, +6.3 ps | met |
 | slice utilization (cells over core less SRAMs) | 50% base, 54% final | 49.4% | 50.8% | met |
@@ -123,15 +123,14 @@ Open:
   has reached sign-off. Since `763ff34` a round after the first runs only
   while the report shows something to repair; that change has not yet
   been through a run.
-- Mutants (runs/mutants-5.rst, bench of `43c0254`): slice 28 of 30 and
-  top 29 of 30 killed, control mutants 100% at both levels. Slice
-  survivor 7 is proved equal to the RTL (`make prove-mutant`). Slice
-  survivor 13 has its outcome fixed in the specification (Scrub and
-  initialization), and no check of it is written. Top survivor 22 needs a
-  full scrub pass, reached only by `+test=scrub_wrap` outside the twelve
-  runs. The new replay-order check misses its fault at 4 of slice 4's 40
-  in-flight entries, and `review` at seeds 2 and 4 fails the existing
-  in-flight table check; both are listed misses.
+- Mutants (runs/mutants-5.rst): top 29 of 30 (bench of `43c0254`) and
+  slice 29 of 30 (with the scrub-turn check added after it), control
+  mutants 100% at both levels. Slice survivor 7 is proved equal to the
+  RTL (`make prove-mutant`). Top survivor 22 needs a full scrub pass,
+  reached only by `+test=scrub_wrap` outside the twelve runs. The
+  replay-order check misses its fault at 4 of slice 4's 40 in-flight
+  entries, and `review` at seeds 2 and 4 fails the existing in-flight
+  table check; both are listed misses.
 
 Closed in this work:
 
