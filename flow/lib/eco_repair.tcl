@@ -225,31 +225,43 @@ foreach net [$block getNets] {
 # wire or guides through round 3, where a pin of each was only connected
 # again. Each such net is therefore destroyed and created again under its
 # own name and type, with the same pins.
+proc create_again {net} {
+    set block [ord::get_db_block]
+    set name [$net getName]
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
+    foreach bterm $bterms {
+        $bterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+    }
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    foreach bterm $bterms {
+        $bterm connect $net
+    }
+    $net setDoNotTouch $kept
+    return $net
+}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
         [dict exists $pins_before [$net getName]] &&
         [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        set name [$net getName]
-        set type [$net getSigType]
-        set iterms [$net getITerms]
-        set bterms [$net getBTerms]
-        foreach iterm $iterms {
-            $iterm disconnect
-        }
-        foreach bterm $bterms {
-            $bterm disconnect
-        }
-        odb::dbNet_destroy $net
-        set net [odb::dbNet_create $block $name]
-        $net setSigType $type
-        foreach iterm $iterms {
-            $iterm connect $net
-        }
-        foreach bterm $bterms {
-            $bterm connect $net
-        }
-        dict set changed $name $net
-        utl::info FLW 965 "Net $name had no route and is created again for the router."
+        set net [create_again $net]
+        dict set changed [$net getName] $net
+        utl::info FLW 965 "Net [$net getName] had no route and is created again for the router."
     }
 }
 foreach net [dict values $changed] {
@@ -289,6 +301,15 @@ proc drc_nets {file} {
     close $channel
     return [dict keys $nets]
 }
+#
+# A net whose wires are destroyed keeps its guides, since the global router
+# marks no such net for routing. Where the first clean-up round leaves
+# violations on exactly the nets that it routed again, the second would
+# repeat it on the same guides: in clean-signoff-2 it left the same
+# violations at the slice edge. The second round then creates those nets
+# again inside the session, so that the global router gives them new
+# guides.
+set routed_before {}
 for {set round 1} {$round <= 2} {incr round} {
     set names [drc_nets $::env(REPORTS_DIR)/eco_repair_drc.rpt]
     set nets {}
@@ -301,15 +322,21 @@ for {set round 1} {$round <= 2} {incr round} {
     if {![llength $nets]} {
         break
     }
-    utl::info FLW 961 "Clean-up round $round: [llength $nets] nets with violations routed again: [lmap net $nets {$net getName}]"
+    set routed [lsort [lmap net $nets {$net getName}]]
+    utl::info FLW 961 "Clean-up round $round: [llength $nets] nets with violations routed again: $routed"
     file copy -force $::env(REPORTS_DIR)/eco_repair_drc.rpt $::env(REPORTS_DIR)/eco_repair_drc_$round.rpt
     global_route -start_incremental
+    if {$routed eq $routed_before} {
+        utl::info FLW 967 "The same nets as in the round before, created again for new guides."
+        set nets [lmap net $nets {create_again $net}]
+    }
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
+    set routed_before $routed
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 30 -verbose 1
 }
 
