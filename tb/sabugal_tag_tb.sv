@@ -869,6 +869,8 @@ module sabugal_tag_tb;
     logic [31:0] response_cycle;
   } outcome_t;
 
+  localparam int ENTRIES = 40;          // in-flight table of a slice
+
   request_t request_queue [2][$];
   lookup_t  lookups [2][256];
   outcome_t outcomes [2][256];
@@ -1321,6 +1323,7 @@ module sabugal_tag_tb;
   int          replay_owed [8][int];    // set: edge at which its release was seen
   int          replays_seen = 0;
   int          replays_owed_most = 0;
+  logic [63:0] replay_entries [8];      // tag read ids that owed a replay
 
   function automatic void tag_port_edge(int slice);
     int          id;
@@ -1384,6 +1387,7 @@ module sabugal_tag_tb;
         if (replay_watch.exists(key)) begin
           replay_watch.delete(key);
           replay_owed[slice][int'(tag_reads[slice][id].set)] = int'(edge_count);
+          replay_entries[slice][id] = 1'b1;
           if (replay_owed[slice].size() > replays_owed_most)
             replays_owed_most = replay_owed[slice].size();
         end
@@ -2789,10 +2793,18 @@ module sabugal_tag_tb;
   // again, so the replays sit higher up and the waiting lookups below them.
   // With failing_last, the failing read is sent last and takes the highest
   // entry of the region instead of the lowest.
+  //
+  // With fill, the case fills the table, so that the replays reach every
+  // entry but two. One lookup of the other region goes first and its return
+  // is held until the failing one, the region's reads take the other 39
+  // entries, and the walker starts only once they are all on tag_rd. The two
+  // entries freed over the returns go to a scrub read and a waiting lookup.
+  // One of them is put on tag_rd at once, and the other must then wait
+  // behind every replay.
   localparam int OWED_OTHERS = 8;
 
   task automatic replays_owed_at_once(input int slice, input int region, input int other_region, input int reads,
-                                      input bit others_first, input bit failing_last);
+                                      input bit others_first, input bit failing_last, input bit fill);
     logic [255:0] block;
     logic [31:0]  data;
     int           hold;
@@ -2807,11 +2819,19 @@ module sabugal_tag_tb;
     for (int index = 0; index < 64; index++)
       preload(slice, (int'(data[19:0]) + index) % 1048576, '0);
     slice_write(slice, SCRUB_INTERVAL, 32'd24);
-    slice_write(slice, CTRL, 32'h1);
-    scrub_slice[slice] = 1'b1;
+    if (!fill) begin
+      slice_write(slice, CTRL, 32'h1);
+      scrub_slice[slice] = 1'b1;
+    end
 
     block = make_block(distinct_tags(), 8'b1101_1111, 8'h00, 7'(random32()));
     hold = int'(edge_count) + 250;
+    if (fill) begin
+      preload(slice, other_region * 512, block);
+      hold_until[set_key(slice, other_region * 512)] = hold + 1;
+      id = send_lookup(0, slice, other_region * 512, 23'(random32()), 1'b0);
+      @(posedge clk);
+    end
     if (others_first)
       for (int i = 0; i < OWED_OTHERS; i++) begin
         preload(slice, other_region * 512 + i, block);
@@ -2826,6 +2846,21 @@ module sabugal_tag_tb;
         @(posedge clk);
     end
     inject_once[set_key(slice, region * 512 + failing)] = way_flips(5, 0, 1);
+
+    if (fill) begin
+      int reads_out;
+      for (int waited = 0; waited < 150; waited++) begin
+        reads_out = 0;
+        for (int i = 0; i < reads; i++)
+          if (outstanding_set.exists(set_key(slice, region * 512 + i)))
+            reads_out++;
+        if (reads_out == reads)
+          break;
+        @(posedge clk);
+      end
+      slice_write(slice, CTRL, 32'h1);
+      scrub_slice[slice] = 1'b1;
+    end
 
     // port closed over the returns, with fresh lookups waiting
     while (int'(edge_count) < hold - 40)
@@ -2855,8 +2890,8 @@ module sabugal_tag_tb;
     scrub_slice[slice] = 1'b0;
     wait_idle(2000);
 
-    $display("slice %0d replays: %0d owed at once with tag_rd_ready low, %0d read again", slice, replays_owed_most,
-             replays_seen - seen_before);
+    $display("slice %0d replays: %0d owed at once with tag_rd_ready low, %0d read again, entries so far %b", slice,
+             replays_owed_most, replays_seen - seen_before, replay_entries[slice][ENTRIES-1:0]);
     if (replays_owed_most != reads - 1 || replays_seen - seen_before != reads - 1)
       fail($sformatf("slice %0d: %0d replays owed at once and %0d read again, expected %0d of each", slice, replays_owed_most,
                      replays_seen - seen_before, reads - 1));
@@ -2976,9 +3011,13 @@ module sabugal_tag_tb;
     ids.delete();
 
     retirement_over_many_reads(0, 33);
-    replays_owed_at_once(4, 70, 71, 28, 1'b1, 1'b0);
-    replays_owed_at_once(4, 72, 73, 29, 1'b0, 1'b0);
-    replays_owed_at_once(4, 74, 75, 31, 1'b0, 1'b1);
+    replay_entries[4] = '0;
+    replays_owed_at_once(4, 70, 71, 28, 1'b1, 1'b0, 1'b0);
+    replays_owed_at_once(4, 72, 73, 29, 1'b0, 1'b0, 1'b0);
+    replays_owed_at_once(4, 74, 75, 31, 1'b0, 1'b1, 1'b0);
+    replays_owed_at_once(4, 76, 77, ENTRIES - 1, 1'b0, 1'b0, 1'b1);
+    if (replay_entries[4] != {{(64-ENTRIES){1'b0}}, {ENTRIES{1'b1}}})
+      fail($sformatf("slice 4 owed replays at entries %b, not at each of its %0d", replay_entries[4][ENTRIES-1:0], ENTRIES));
     queue_refill(1, 60);
 
     // a full retirement queue: 24 regions fail in 24 cycles
@@ -3398,14 +3437,19 @@ module sabugal_tag_tb;
 
   // Both ports keep slices 0 and 4 busy on twelve sets each, so the in-flight
   // tables fill with lookups waiting behind each other, and both ports hold
-  // their responses for 300 cycles on the way.
+  // their responses for 300 cycles on the way. Port 0 sends to slice 0 alone,
+  // because a port holds every lookup behind one that its slice cannot take,
+  // and a full slice 4 at the head of both ports would leave slice 0 to
+  // drain. While the responses are held, only entries whose responses left
+  // before the hold can be released, and port 0 refills each at once, so the
+  // table must be full 200 cycles in.
   task automatic full_table();
     logic [31:0] data;
     for (int s = 0; s < 8; s += 4)
       for (int set_index = 0; set_index < 12; set_index++)
         preload(s, 200 + set_index, full_block(40));
     fork
-      traffic(0, 8'b0001_0001, 200, 12, 1200, 60, 40, 8, 1'b0);
+      traffic(0, 8'b0000_0001, 200, 12, 1200, 60, 40, 8, 1'b0);
       traffic(1, 8'b0001_0001, 200, 12, 1200, 60, 40, 8, 1'b0);
       begin
         wait_cycles(300);
@@ -3414,8 +3458,8 @@ module sabugal_tag_tb;
         wait_cycles(200);
         slice_read(0, STATUS, data);
         $display("full table: slice 0 holds %0d live entries while the responses are held", data[13:8]);
-        if (data[13:8] < 6'd30)
-          fail($sformatf("full table: slice 0 holds only %0d live entries", data[13:8]));
+        if (int'(data[13:8]) != ENTRIES)
+          fail($sformatf("full table: slice 0 holds %0d live entries, not %0d", data[13:8], ENTRIES));
       end
     join
     wait_idle(3000);
