@@ -17,7 +17,7 @@ run                           ``sabugal_tag``       ``tag_slice``
 mut7, bench of ``ce85478``    29 of 30 (96.7%),     -
                               control 100%,
                               survivor 22
-mut8, bench of ``81bceb7`` 29 of 30 (96.7%),     29 of 30 (96.7%),
+mut8, bench of ``81bceb7``    29 of 30 (96.7%),     29 of 30 (96.7%),
                               control 100%,         control 100%,
                               survivor 22           survivor 7
 ============================= ===================== =====================
