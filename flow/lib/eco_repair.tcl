@@ -35,6 +35,14 @@ foreach net [$block getNets] {
 # that the router routes each net that an edit creates or changes. Clock
 # leaves split before the session began were left without routes and open
 # (top-route-6b).
+# A top routed before its slice edge strips were blocked gets them here,
+# and the router moves the wires that stand in them.
+set strips_blocked 0
+if {[file exists $::env(BLOCK_DIR)/slice_edges.tcl]} {
+    source $::env(BLOCK_DIR)/slice_edges.tcl
+    set strips_blocked [block_slice_edges]
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -275,7 +283,7 @@ utl::info FLW 960 "ECO added $added cells, resized $resized and moved $moved, [d
 # after it would find the same, so make stops the rounds there.
 set idle_file $::env(RESULTS_DIR)/eco_repair.idle
 file delete -force $idle_file
-if {$added == 0 && $resized == 0 && $moved == 0 && [dict size $changed] == 0} {
+if {$added == 0 && $resized == 0 && $moved == 0 && [dict size $changed] == 0 && $strips_blocked == 0} {
     global_route -end_incremental
     close [open $idle_file w]
     utl::info FLW 966 "ECO changed nothing, the database is not written again."

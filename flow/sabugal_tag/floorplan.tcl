@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
         [$slice_box xMin] [$slice_box yMin] [$slice_box xMax] [$slice_box yMax]
 }
 
+source $::env(BLOCK_DIR)/slice_edges.tcl
+block_slice_edges
+
 # TAG NETS
 # The flow's port buffering leaves the tag nets alone, since each tag port
 # gets its own buffer in the south band (port_buffers.tcl).
