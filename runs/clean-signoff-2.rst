@@ -107,11 +107,12 @@ Its second round added 16 hold buffers (17 endpoints under the 15 ps
 margin) and created 18 nets again whose wires the hold buffers had split,
 so that the router routes them.
 
-Violations at the west edge of u_slice5
+Violations at the east edge of u_slice5
 ---------------------------------------
 
 The violations that the clean-up passes route again are the same ones that
-the full route left, at x = 330 um, the west edge of ``u_slice5``:
+the full route left, at x = 330 um, the east edge of ``u_slice5`` (this
+record first said the west edge; ``u_slice5`` spans x = 181.0 to 330.0 um):
 
 .. code-block:: text
 
@@ -122,10 +123,11 @@ the full route left, at x = 330 um, the west edge of ``u_slice5``:
        srcs: obstruction:  net:net13527
        bbox = (329.9730, 204.0320) - (330.0480, 204.0640) on Layer M6      (final, 5_route)
 
-``net13517`` joins a gate in the column channel (x = 327.1 um, y = 245.7
-um) to a buffer 93 um further south, and has a wire on M2 at the slice's
-edge, 6 nm from the slice's obstruction. Every pass since the full route
+``net13517`` joins a gate in the north band (x = 327.1 um, y = 245.7
+um) to a buffer in the column channel 93 um further south, and has a wire
+on M2 at the slice's edge, next to the slice's obstruction. Every pass since the full route
 has left one to seven violations of this kind on two nets of each top, so
 they cost each round its two clean-up passes. In the earlier databases
 they were gone only after the fourth round (runs/top-eco-rounds.rst). The cause is not yet found; it is the same
-place as the M6 short of top-signoff-4.
+place as the M6 short of top-signoff-4. It was found in clean-signoff-3:
+the slice abstract leaves a 54 nm strip unobstructed along each side edge.

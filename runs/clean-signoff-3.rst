@@ -1,0 +1,115 @@
+clean-signoff-3: make signoff from a fresh clone, and the slice edge strips
+===========================================================================
+
+``make signoff`` ran again from a fresh clone into an empty build folder.
+
+.. code-block:: text
+
+   git clone /work/main clean && cd clean     # at ce85478, build folder empty
+   make signoff > clean-signoff.log 2>&1
+
+It started at 03:13 UTC from ``ce85478``. Two commits were pulled into the
+clone while it ran, each before any step that reads the files they change.
+The Makefile is the same in all three, so the running ``make`` took their
+scripts as it reached them:
+
+- ``5d8ad82`` (ECO clean-up), at 03:19, with the slices in placement.
+- ``120ee10`` (slice edge strips), at 06:50, after both tops' full routes
+  had started and before either top's first ECO round. The tops'
+  floorplans had run without the strips, so their ECO blocked them
+  (``FLW-0968``, 80 strips on each top).
+
+What the run reached
+--------------------
+
+================== ================================ ============================
+step               base                             final
+================== ================================ ============================
+slice to GDS       46,801 cells, 49.4%, 04:22       48,572 cells, 50.8%, 04:22
+slice sign-off     SIGNOFF PASS, 29 passed          SIGNOFF PASS, 30 passed
+                   (setup +11.9 ps, hold +10.4 ps,  (setup +3.8 ps, hold +6.3 ps,
+                   IR 0.86%, 36.56 mW, mutants      IR 0.56%, 36.75 mW, mutants
+                   96.7%)                           93.3%)
+top detailed route ends at 06:42, 1 violation       ends at 07:00, 2 violations
+================== ================================ ============================
+
+The slices repeat clean-signoff-2 to the cell and to 0.1 ps.
+
+The violations at the slice edge
+--------------------------------
+
+Both full routes left the violations of clean-signoff-2, at the same
+places and on nets of the same names:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: inst:u_slice5 net:net13517
+       bbox = (329.9940, 158.1660) - (330.0070, 158.1840) on Layer M2      (base)
+   violation type: Metal Spacing
+       srcs: inst:u_slice5 net:net13529
+       bbox = (329.9940, 206.0460) - (330.0070, 206.0640) on Layer M2      (final)
+   violation type: Short
+       srcs: obstruction:  net:net13527
+       bbox = (329.9730, 204.0320) - (330.0480, 204.0640) on Layer M6      (final)
+
+``u_slice5`` spans x = 181.008 to 330.048 um, so these lie at its east
+edge. The guides and wires of the nets, read from the base's and the
+final's ``5_route.odb``:
+
+- ``net13517`` joins ``_14401_`` in the north band (327.1, 245.7) to
+  ``wire13518`` in the column channel (338.3, 152.8). Its guide runs down
+  on M7 in the gcell column x = 329.46 to 330.03, which lies inside the
+  slice, and turns east on M4 at y = 152.8. The router kept the net off
+  M7 and ran it 87 um down on M3 at x = 330.021, inside the slice, with an
+  M2 jog at y = 158.175 beside the slice's obstruction.
+- ``net13527`` has the same kind of guide (M7 in the same gcell column,
+  then M4 east at y = 198). Its wire comes down on M7 at x = 330.0, and
+  the via to M6 at y = 204.048 lands inside the top's M6 blockage over
+  the slice.
+
+The slice abstract's obstructions on M1 to M5 end at x = 0.054 and
+148.986 um, 54 nm short of each side edge (tag_slice.lef, ``OBS``), so a
+strip along the east and west edges reads as free. One M3 track lies in
+it, which the detailed router used. The M4 tracks that cross the strip
+would also let the global router count capacity across the gcell edge at
+the slice's side, which fits guides that turn from M7 to M4 in a column
+inside the slice; the global router's capacity map was not read to
+confirm it. A scan of the base's routed wires found three nets with
+points in such strips (``net13517``, ``net8181`` at ``u_slice6``, and
+``_02162_`` at ``u_slice4``); no supply shape lies in them.
+
+The top's floorplan now blocks each strip on its layer
+(``flow/sabugal_tag/slice_edges.tcl``, from the slice master's
+obstructions by query). The ECO blocks them on a top routed before, and
+its clean-up creates nets again for new guides where a first clean-up
+round leaves violations on the same nets (``5d8ad82``).
+
+ECO rounds
+----------
+
+Both first rounds blocked the 80 strips of their top and routed the
+nets of their edits. The router ended with no violation, in the base
+after four iterations and in the final after a few more, so neither round
+needed a clean-up round:
+
+================================== ============================ ============================
+round 1                            base                         final
+================================== ============================ ============================
+cells added, resized; nets routed  176, 40; 426                 144, 22; 330
+router violations after iteration  2,015, then 0                2,260, then 0
+0, at the end
+time (swaps to written database)   43 min (06:51 to 07:34)      44 min (07:09 to 07:53)
+final report after the round       setup +12.0 ps, hold +2.5 ps setup +10.5 ps, hold -3.7 ps,
+                                   7 slew violations            2 slew violations
+================================== ============================ ============================
+
+In clean-signoff-2 a round took one to two hours, most of it in clean-up
+rounds that routed the slice-edge nets again and left them as they were.
+
+State of the run
+----------------
+
+At 08:10 both tops were in their second ECO round, the base for seven
+slew violations and the final for a hold miss of 3.7 ps and two slew
+violations.
