@@ -119,6 +119,12 @@ FP6  minor    ``hclk`` registers in the row channel on a   ``hclk`` logic held i
               port register 2.7 ps over the port skew;     (``eco_repair.tcl``).
               post-route hold on 33 home-agent inputs;
               ``scan_out`` slews.
+FP7  minor    Every route of the top left violations at    The top blocks each strip on its layer       sign-off's router and DRC items;
+              ``u_slice5``'s east edge (M2 spacing, an M6  (``slice_edges.tcl``) in the floorplan, and  ``runs/clean-signoff-3.rst``
+              short), which cost each ECO round two        in the ECO on a top routed before.
+              clean-up routes. The slice abstract's M1 to
+              M5 obstructions end 54 nm short of its side
+              edges, and the router used that strip.
 ==== ======== ============================================ ============================================ ======================================
 
 Review of the changes
@@ -136,13 +142,13 @@ id   severity failing case                                 fix                  
 CR1  serious  The slice's 365 ps tag budget leaves the top A row 1 input is budgeted 400 ps outside     top sign-off tag ports at SS; slice
               15 ps, and a buffered row 1 input costs 28   the slice pin and an output 430 ps, with     sign-off at the new budgets
               to 32 ps more, an output 71 to 77 ps.        19.5 fF on outputs.
-CR2  minor    The halo leaves 33 band rows under the       The specification states 33 rows and about  the port-buffer step's report
+CR2  minor    The halo leaves 33 band rows under the       The specification states 33 rows and about   the port-buffer step's report
               columns, not 37.                             138 buffers a row.
 CR3  serious  Double width (0.064 um) on M6 and M7 is not  Trunk nets 0.16 um wide at 0.072 um          top DRC; ``make flat-timing``
               in the kit's width table, and minimum-width  spacing, hops of at most 165 um (seven
               hops give 362 to 376 ps; the port driver is  buffers to a node); the port driver is
               about 40 ps.                                 budgeted at 40 ps.
-CR4  serious  With splits at the channel centres the node  The half splits stand midway between the    trunk placement report (eight slice
+CR4  serious  With splits at the channel centres the node  The half splits stand midway between the     trunk placement report (eight slice
               arms are 75.2 and 85.8 um, one hop against   two slice pins of their pair (180.3 and      pins within 8.6 ps at placement);
               two.                                         502.4 um), so every node arm is 80.5 um.     ``make check-trunk``
 CR5  serious  2.0 um straps on M8 and M9 need 1.0 um       M8 and M9 straps 2.0 um wide at 1.0 um       top DRC; ``runs/top-ir-1.rst``
@@ -150,7 +156,7 @@ CR5  serious  2.0 um straps on M8 and M9 need 1.0 um       M8 and M9 straps 2.0 
 CR6  serious  An arrival bit of the new stage without      ``stage_new_reg`` is reset synchronously.    ``resets``
               reset could leave reset set and send a
               stale record.
-CR7  minor    The reviewer counted four and six cycles for The arbiter bench of the change measured    ``workload``, ``stress``
+CR7  minor    The reviewer counted four and six cycles for The arbiter bench of the change measured     ``workload``, ``stress``
               a record's trip and a slice's record loop,   three and five; the interface note states
               where the interface note states three and    those figures. The lower rate of one slice
               five.                                        costs the workload 559 to 547 lookups per

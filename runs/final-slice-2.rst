@@ -33,26 +33,26 @@ stopped after routing at an estimate from the incremental global routes
 Sign-off
 --------
 
-=============================== ================ ==================
-figure                          base             final
+=============================== ================= ==================
+figure                          base              final
                                 (slice-signoff-3)
-=============================== ================ ==================
-verdict                         PASS             PASS
-setup, SS                       +11.7 ps         +3.8 ps
-hold, FF                        +10.3 ps         +6.3 ps
-cell area                       6,750 um2        6,942 um2
-utilization (cells over core    49.4%            50.8%
+=============================== ================= ==================
+verdict                         PASS              PASS
+setup, SS                       +11.7 ps          +3.8 ps
+hold, FF                        +10.3 ps          +6.3 ps
+cell area                       6,750 um2         6,942 um2
+utilization (cells over core    49.4%             50.8%
 less SRAMs)
-cells at synthesis              41,238           42,518
-clock arrival, skew             209.6 ps,        208.4 ps,
-                                21.6 ps          26.0 ps
-power                           36.56 mW         36.75 mW
-static IR drop                  0.86%            0.56%
-lines, branches covered         99.3%, 98.1%     99.3%, 98.2%
-mutants caught (all, control)   93.3%, 95.0%     93.3%, 95.0%
-lookup rate                     534.3 per us     534.3 per us
-frozen pins, pin order, outline -                0 changes
-=============================== ================ ==================
+cells at synthesis              41,238            42,518
+clock arrival, skew             209.6 ps,         208.4 ps,
+                                21.6 ps           26.0 ps
+power                           36.56 mW          36.75 mW
+static IR drop                  0.86%             0.56%
+lines, branches covered         99.3%, 98.1%      99.3%, 98.2%
+mutants caught (all, control)   93.3%, 95.0%      93.3%, 95.0%
+lookup rate                     534.3 per us      534.3 per us
+frozen pins, pin order, outline -                 0 changes
+=============================== ================= ==================
 
 The final slice is 50.8% full against the plan's 54%, because the patch
 adds 3% of the slice's cells rather than the 8% that the requirements

@@ -10,20 +10,20 @@ with 19.5 fF on every tag output.
 Flow
 ----
 
-============================= ============ ===========
+============================= ============= =============
 step                          slice-route-3 slice-route-4
-============================= ============ ===========
-cells at synthesis            41,353       41,238
-utilization at placement      -            44.8%
-setup at SS after placement   -            +88.8 ps
-global route overflow         0            0
-detailed route, violations    0            0 (14,820 in the first pass)
-setup at SS, final report     +22.9 ps     +61.6 ps
-hold, final report            +8.9 ps      +14.8 ps
-cell area                     6,746 um2    6,750 um2
-utilization                   49.4%        49.4%
-SLVT share                    12.6%        11.1%
-============================= ============ ===========
+============================= ============= =============
+cells at synthesis            41,353        41,238
+utilization at placement      -             44.8%
+setup at SS after placement   -             +88.8 ps
+global route overflow         0             0
+detailed route, violations    0             0 (14,820 in the first pass)
+setup at SS, final report     +22.9 ps      +61.6 ps
+hold, final report            +8.9 ps       +14.8 ps
+cell area                     6,746 um2     6,750 um2
+utilization                   49.4%         49.4%
+SLVT share                    12.6%         11.1%
+============================= ============= =============
 
 Detailed routing took 41 minutes and 17.8 GB. The threshold-voltage ECO
 found no path under its 10 ps margin and swapped nothing.

@@ -104,15 +104,15 @@ and type, with the same pins, inside the session gave them 11 and 17 guides.
 The ECO now does that for every net that had pins but no wire before the
 round, and round 4 ran it on both tops (seven threads each, side by side):
 
-================================== ============ ============
-round 4                            base         final
-================================== ============ ============
-nets created again                 clkleaf_net_0, clkleaf_net_3,
-                                   clkleaf_net_2  clkleaf_net_4
-cells added (hold), nets routed    3, 8         3, 8
-router violations after iteration  7, then 0    32, then 0
-threshold-voltage swaps after      4 cells      none
-================================== ============ ============
+================================== ============= =============
+round 4                            base          final
+================================== ============= =============
+nets created again                 clkleaf_net_0 clkleaf_net_3
+                                   clkleaf_net_2 clkleaf_net_4
+cells added (hold), nets routed    3, 8          3, 8
+router violations after iteration  7, then 0     32, then 0
+threshold-voltage swaps after      4 cells       none
+================================== ============= =============
 
 ``make route`` now runs the sequence that the tops went through: the swap
 ECO, four repair rounds each followed by the final report, and a last swap
