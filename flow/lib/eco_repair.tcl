@@ -46,6 +46,52 @@ if {[file exists $::env(BLOCK_DIR)/slice_edges.tcl]} {
 remove_fillers
 global_route -start_incremental
 
+# NETS CREATED AGAIN
+# The global router marks a net for routing only if it held the net when
+# its incremental session began, or if the net was created inside it.
+# create_again destroys a net and creates it again under its own name,
+# type, rule and pins, so that the router routes it anew.
+proc create_again {net} {
+    set block [ord::get_db_block]
+    set name [$net getName]
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    set kept_insts {}
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend kept_insts $inst
+        }
+        $iterm disconnect
+    }
+    foreach bterm $bterms {
+        $bterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+    }
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    foreach bterm $bterms {
+        $bterm connect $net
+    }
+    $net setDoNotTouch $kept
+    foreach inst $kept_insts {
+        $inst setDoNotTouch 1
+    }
+    return $net
+}
+
+
 # TAG PORT BUFFERS
 # The tag nets are kept from repair (port_buffers.tcl). Where a port buffer
 # or a row 1 repeater still leaves a load over the slew limit, it takes its
@@ -73,6 +119,42 @@ proc kept_slew_drivers {} {
     }
     return [dict keys $drivers]
 }
+# A tag net that the global router sent round a slice while it removed
+# overflow keeps that detour through every later repair. In clean-signoff-3
+# three row 1 outputs of u_slice7 ran 268 um on M2 and M3 past the east
+# edge, not 127 um on M7 over row 0, with 612 ps of slew at their port
+# buffers. Where a kept driver's guides reach more than 20 um beyond its
+# net's pins, the net is created again before any swap.
+set detour_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set detoured [dict create]
+foreach name [kept_slew_drivers] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set pins_x {}
+        set pins_y {}
+        foreach pin [$net getITerms] {
+            lassign [$pin getAvgXY] found x y
+            lappend pins_x $x
+            lappend pins_y $y
+        }
+        set reach 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set reach [tcl::mathfunc::max $reach \
+                [expr {[tcl::mathfunc::min {*}$pins_x] - [$box xMin]}] [expr {[$box xMax] - [tcl::mathfunc::max {*}$pins_x]}] \
+                [expr {[tcl::mathfunc::min {*}$pins_y] - [$box yMin]}] [expr {[$box yMax] - [tcl::mathfunc::max {*}$pins_y]}]]
+        }
+        if {$reach > $detour_reach} {
+            dict set detoured [$net getName] 1
+            create_again $net
+        }
+    }
+}
+utl::info FLW 969 "Detoured tag nets created again: [dict size $detoured] ([dict keys $detoured])."
+
 foreach {round pattern replacement} {1 {_ASAP7_75t_[RL]$} _ASAP7_75t_SL 2 {^BUFx(2|4)_} BUFx6f_} {
     set swapped 0
     foreach name [kept_slew_drivers] {
@@ -197,6 +279,9 @@ check_placement -verbose
 # Nets that gained or lost a pin, or touch a new, resized or moved cell,
 # lose their wires and are routed again.
 set changed [dict create]
+foreach name [dict keys $detoured] {
+    dict set changed $name [$block findNet $name]
+}
 set added 0
 set resized 0
 set moved 0
@@ -233,39 +318,9 @@ foreach net [$block getNets] {
 # wire or guides through round 3, where a pin of each was only connected
 # again. Each such net is therefore destroyed and created again under its
 # own name and type, with the same pins.
-proc create_again {net} {
-    set block [ord::get_db_block]
-    set name [$net getName]
-    set type [$net getSigType]
-    set rule [$net getNonDefaultRule]
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    set iterms [$net getITerms]
-    set bterms [$net getBTerms]
-    foreach iterm $iterms {
-        $iterm disconnect
-    }
-    foreach bterm $bterms {
-        $bterm disconnect
-    }
-    odb::dbNet_destroy $net
-    set net [odb::dbNet_create $block $name]
-    $net setSigType $type
-    if {$rule ne "NULL"} {
-        $net setNonDefaultRule $rule
-    }
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    foreach bterm $bterms {
-        $bterm connect $net
-    }
-    $net setDoNotTouch $kept
-    return $net
-}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
-        [dict exists $pins_before [$net getName]] &&
+        [dict exists $pins_before [$net getName]] && ![dict exists $detoured [$net getName]] &&
         [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         set net [create_again $net]
         dict set changed [$net getName] $net
