@@ -213,6 +213,22 @@ if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
             lappend xs $x
             lappend ys $y
         }
+        set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+        # A register on the way to the new buffer joins it when it is nearer
+        # to it than to the leaf's driver. In clean-signoff-3 one such
+        # register, 53 um out, stayed on a leaf that the new buffer had
+        # lengthened to 77 um, and saw 78 ps of clock slew at TT.
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] || $iterm in $far} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $centre_x) + abs($y - $centre_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+                lappend far $iterm
+            }
+        }
         set buffer [odb::dbInst_create $block $leaf_master clkleaf_buffer_$split]
         set leaf [odb::dbNet_create $block clkleaf_net_$split]
         $leaf setSigType CLOCK
@@ -222,10 +238,9 @@ if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
             $iterm disconnect
             $iterm connect $leaf
         }
-        $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $buffer setLocation $centre_x $centre_y
         $buffer setPlacementStatus PLACED
-        utl::info FLW 963 "Clock leaf [$net getName]: [llength $far] registers beyond $::env(CLOCK_LEAF_REACH) um, buffer clkleaf_buffer_$split."
+        utl::info FLW 963 "Clock leaf [$net getName]: [llength $far] registers beyond $::env(CLOCK_LEAF_REACH) um or nearer the new buffer, buffer clkleaf_buffer_$split."
         incr split
     }
     global_connect
