@@ -107,9 +107,82 @@ final report after the round       setup +12.0 ps, hold +2.5 ps setup +10.5 ps, 
 In clean-signoff-2 a round took one to two hours, most of it in clean-up
 rounds that routed the slice-edge nets again and left them as they were.
 
+Later rounds
+------------
+
+================================== ============================ ============================
+round                              base                         final
+================================== ============================ ============================
+2                                  10 cells added, 3 resized,   stopped on ODB-0370 (below)
+                                   26 nets; router 0; report:
+                                   setup +12.0 ps, hold +7.5
+                                   ps, 4 slew violations
+3                                  nothing to change            -
+                                   (``FLW-0966``), rounds end
+================================== ============================ ============================
+
+The base's four slew violations are the inputs of tag port buffers:
+
+.. code-block:: text
+
+   port_buffer_tag_wr_set_147_/A         320.00  557.69 -237.69 (VIOLATED)
+   port_buffer_tag_wr_set_148_/A         320.00  551.12 -231.12 (VIOLATED)
+   port_buffer_tag_wr_set_146_/A         320.00  385.81  -65.81 (VIOLATED)
+   port_buffer_tag_rd_id_42_/A           320.00  324.15   -4.15 (VIOLATED)
+
+Each is driven by a row 1 repeater of ``u_slice7`` in the row channel,
+already at BUFx6f in SLVT. The full route's global router, which needed
+two sets of 30 extra iterations to remove its overflow, left the nets on
+M1 to M3 only: east along the row channel to x = 655.5 um, down the east
+margin and back west along the south band, 268 um, where the direct path
+is 127 um on M7 over ``u_slice3``. No gcell over row 0 was reported
+congested. Created again inside an incremental session on a copy of the
+database, the same nets were given guides within 1.2 um of their pins in
+x, on M7 (7 s of global routing). The ECO now does that for every kept tag
+driver with a slew violation whose guides reach more than 20 um beyond
+its net's pins (``4d3b7de``, ``FLW-0969``); on the copy it picked these
+nets and ``tag_wr_set_150_slice`` as well.
+
+The final's second round created again a net that had lost its route
+to the hold buffers, and a pin of it belongs to a dont_touch port buffer:
+
+.. code-block:: text
+
+   [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance port_buffer_tag_rsp_data_1517_
+
+The code of ``ce85478`` would have stopped the same way. The net is now
+created again with such cells released for the reconnection
+(``4d3b7de``), and the final revision's steps after its route did not run.
+
+Base top sign-off
+-----------------
+
+``signoff run signoff/sabugal_tag.toml`` on the base top fails two
+checks; every other finished check passes, slack (36 of 36), LVS, grid,
+power and equivalence among them:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst port_buffer_tag_wr_set_147_/A 0.5577 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 78.399 ps (at most 60), u_cfg_bridge.access_reg[35]$_DFF_P_/CLK; 1 of 2970 pins over
+
+The clock slew is on the leaf ``clknet_2_3_0_u_cfg_bridge.access_clk``.
+The ECO's first round gave a register 77 um from the leaf's driver a
+buffer of its own (``clkleaf_buffer_2``), and the leaf then ran past
+``access_reg[35]``, 53 um out and within the 55 um reach, to that buffer.
+A register that is nearer to the new buffer than to the driver now joins
+it (``122647a``). The ECO's clock-leaf step, run alone on a copy of the
+base's routed database, gave ``clkleaf_buffer_2`` both registers.
+
 State of the run
 ----------------
 
-At 08:10 both tops were in their second ECO round, the base for seven
-slew violations and the final for a hold miss of 3.7 ps and two slew
-violations.
+At 08:50 the base top's sign-off was still running its remaining checks
+(DRC among them). The final revision's steps after its route did not
+run, so neither its top sign-off nor the hand-off views nor the revision
+comparison were made. The clone was then taken to ``122647a`` and
+``make route-sabugal_tag REVISION=final`` started by hand: since the
+floorplan script changed, the final top is being built again from its
+floorplan, with the strips blocked there.

@@ -41,8 +41,8 @@ ran on the same top databases. Runs are listed in
 | lookup rate, two saturated slices, scrub floor on (`bench_slice_lookups_per_us`) | at least 500 | 534.3 | 534.3; with a walk running 514.2 to 528.8 (runs/final-bench-1.rst) | met |
 | hit latency (`bench_hit_latency_cycles`) | at most 9 | 7 | 7 | met |
 | RTL coverage, slice run (lines, branches) | at least 90% | 99.3%, 98.1% | 99.3%, 98.2% | met |
-| mutants caught, slice (all, control) | as sign-off asks | 93.3%, 95.0%; with the bench of `43c0254` 93.3%, 100%, and of the next commit 96.7% (`mutants-5`) | 93.3%, 95.0% | met |
-| mutants caught, top (all, control) | as sign-off asks | 90.0%, 95.0%; with the bench of `43c0254` 96.7%, 100% (`mutants-5`) | 90.0%, 95.0% | met |
+| mutants caught, slice (all, control) | as sign-off asks | 93.3%, 95.0%; with the bench of `81bceb7` 96.7%, 100% (`mutants-6`) | 93.3%, 95.0%; 93.3%, 100% in `clean-signoff-3` | met |
+| mutants caught, top (all, control) | as sign-off asks | 90.0%, 95.0%; with the benches of `ce85478` and `81bceb7` 96.7%, 100% (`mutants-6`) | 90.0%, 95.0% | met |
 | slice setup and hold, SS/TT/FF | 0 ps | +11.7 ps, +10.3 ps | +3.8 ps, +6.3 ps | met |
 | slice utilization (cells over core less SRAMs) | 50% base, 54% final | 49.4% | 50.8% | met |
 | slice outline and pins | 16,420 um2; final as base | 16,418 um2 | 16,418 um2; `[frozen]` pins, order, outline: 0 changes | met |
@@ -110,27 +110,41 @@ Open:
   the final slice takes 140 ps more behind that pin than the base, and the
   top, placed with the base slice's views, spends 409 ps against the
   200 ps that the specification gives it (runs/final-top-1.rst).
-- `make signoff` has not been run from a clean checkout to the end. It
-  now runs its steps as a graph, both revisions side by side
-  (runs/clean-signoff-2.rst). In the latest clean run, started from an
-  empty build folder at `506b606`, both slices were rebuilt and signed
-  off (SIGNOFF PASS, base and final, with the figures of the release
-  runs within 0.2 ps), and both tops were routed. The base top's first
-  ECO round then stopped on two overlapping row 1 repeaters (DPL-0033),
-  which the ECO now prevents (`dd7823f`). A top ECO round routes the whole
-  top again and takes an hour or more, so four rounds do not fit into one
-  working session with the rest of the run, and no top of the clean run
-  has reached sign-off. Since `763ff34` a round after the first runs only
-  while the report shows something to repair; that change has not yet
-  been through a run.
-- Mutants (runs/mutants-5.rst): top 29 of 30 (bench of `43c0254`) and
-  slice 29 of 30 (with the scrub-turn check added after it), control
-  mutants 100% at both levels. Slice survivor 7 is proved equal to the
-  RTL (`make prove-mutant`). Top survivor 22 needs a full scrub pass,
-  reached only by `+test=scrub_wrap` outside the twelve runs. The
-  replay-order check misses its fault at 4 of slice 4's 40 in-flight
-  entries, and `review` at seeds 2 and 4 fails the existing in-flight
-  table check; both are listed misses.
+- `make signoff` has not yet given SIGNOFF PASS on both levels in one run
+  from a clean checkout. The latest, `clean-signoff-3`
+  (runs/clean-signoff-3.rst), started at `ce85478` from an empty build
+  folder, and took `5d8ad82` and `120ee10` while it ran, each before the
+  steps that read them. Both slices were rebuilt and signed off again
+  (SIGNOFF PASS, the same cells and slack as the release runs within
+  0.2 ps). Both tops were routed. With the slice edge strips blocked (see
+  below), each top's ECO rounds ended without a router violation and took
+  about 45 minutes a round, against one to two hours before.
+  - Base top: three ECO rounds, the third with nothing to change. Its
+    sign-off fails electrical (four tag port buffers with 324 to 558 ps of
+    input slew against 320) and clocks (78.4 ps of clock slew at TT on
+    `u_cfg_bridge.access_reg[35]` against 60). The global router had sent
+    three row 1 tag outputs of `u_slice7` round the east edge on M2 and
+    M3, 268 um, and no later repair could mend them. One register was left
+    on a clock leaf that a new leaf buffer had lengthened. Both are now
+    handled by the ECO (`4d3b7de`, `122647a`), not yet in a full run.
+  - Final top: its second ECO round stopped on ODB-0370, as a net of a
+    dont_touch port buffer was created again. `4d3b7de` releases such
+    cells for the reconnection. Its sign-off did not run.
+- Router violations at the east edge of `u_slice5` in every top route
+  came from 54 nm strips along each slice's east and west edges, which the
+  slice abstract leaves unobstructed on M1 to M5. The router ran an M3
+  wire inside the slice there. The top's floorplan now blocks the strips
+  (`120ee10`, doc/design_review.rst FP7); a full route with the strips in
+  the floorplan has not yet been run.
+- Mutants (runs/mutants-6.rst): top 29 of 30 and slice 29 of 30, control
+  mutants 100% at both levels, with the bench of `81bceb7`. Slice
+  survivor 7 is proved equal to the RTL (`make prove-mutant`). Top
+  survivor 22 needs a full scrub pass, which no short run at the pins
+  reaches (4.3 million cycles), and it stays listed. The two listed misses
+  of mutants-5 are mended: `full_table` at seeds 2 and 4 had expected a
+  full slice 0 while the ports were held behind a full slice 4, as the
+  interface specifies, and the replay-order check now owes a replay at
+  each of slice 4's 40 entries.
 
 Closed in this work:
 
