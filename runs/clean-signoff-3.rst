@@ -176,13 +176,46 @@ A register that is nearer to the new buffer than to the driver now joins
 it (``122647a``). The ECO's clock-leaf step, run alone on a copy of the
 base's routed database, gave ``clkleaf_buffer_2`` both registers.
 
-State of the run
-----------------
+End of the run
+--------------
 
-At 08:50 the base top's sign-off was still running its remaining checks
-(DRC among them). The final revision's steps after its route did not
-run, so neither its top sign-off nor the hand-off views nor the revision
-comparison were made. The clone was then taken to ``122647a`` and
-``make route-sabugal_tag REVISION=final`` started by hand: since the
-floorplan script changed, the final top is being built again from its
-floorplan, with the strips blocked there.
+``make signoff`` ended at about 09:40 with its summary:
+
+.. code-block:: text
+
+   run                          verdict     setup ns     hold ns      util %        IR %    power mW
+   tag_slice                    PASS          0.0119     0.01039       56.51      0.8599       36.56
+   sabugal_tag                  FAIL         0.01197    0.009393        78.3       1.534       301.5
+   tag_slice_final              PASS        0.003798    0.006306       57.72      0.5591       36.75
+   build/signoff/sabugal_tag_final no report.json
+
+The base top's sign-off ends ``SIGNOFF FAIL sabugal_tag (not signed off):
+28 passed; failed: clocks, electrical``. DRC (3,448 s), routing, LVS,
+slack, IR (1.53%), mutants and every other check pass. Of the own checks
+on the base, the floorplan check, SLVT share (8.2% top, 11.1% slice) and
+scan shift (4 of 4 chains at the slice, 36 of 36 at the top) and the
+four-state reset check pass;
+flat timing and the trunk check fail as in their pending rows, flat
+insertion now 654.5 ps against 600 and flat skew 98.9 ps (within 100).
+The revision comparison passes on outline, pins, pin order and slice
+placement at both levels and fails on the final's missing flat timing.
+
+The final revision's top sign-off, views and flat timing did not run, so
+issue closure needs another clean run.
+
+Trials after the run
+--------------------
+
+- One ECO round with the script of ``122647a`` was run on a copy of the
+  base's routed database (4 threads): ``FLW-0969`` created five detoured
+  tag nets again, the clock-leaf step gave ``clkleaf_buffer_2`` both
+  registers, and the router ended with 0 violations. Its final report
+  has no slew over 332.4 ps (three pins, the worst
+  ``port_buffer_tag_wr_data_1515_/A``; the detoured nets' 558 ps is gone),
+  hold +0.8 ps and setup -4.4 ps. The trial left out the
+  threshold-voltage swaps that run before and after the rounds in
+  ``make``, which is where setup is mended, and it was not signed off.
+- The final top was started again from its floorplan at ``122647a``, with
+  the strips blocked there (``make route-sabugal_tag REVISION=final``); at
+  10:05 its detailed route was in progress, and it was not finished
+  within this record.

@@ -120,13 +120,18 @@ Open:
   below), each top's ECO rounds ended without a router violation and took
   about 45 minutes a round, against one to two hours before.
   - Base top: three ECO rounds, the third with nothing to change. Its
-    sign-off fails electrical (four tag port buffers with 324 to 558 ps of
+    sign-off ends SIGNOFF FAIL, with 28 checks passed (DRC, routing, LVS,
+    slack at setup +12.0 ps and hold +9.4 ps, IR 1.53% among them). It
+    fails electrical (four tag port buffers with 324 to 558 ps of
     input slew against 320) and clocks (78.4 ps of clock slew at TT on
     `u_cfg_bridge.access_reg[35]` against 60). The global router had sent
     three row 1 tag outputs of `u_slice7` round the east edge on M2 and
     M3, 268 um, and no later repair could mend them. One register was left
     on a clock leaf that a new leaf buffer had lengthened. Both are now
-    handled by the ECO (`4d3b7de`, `122647a`), not yet in a full run.
+    handled by the ECO (`4d3b7de`, `122647a`). One trial round on a copy
+    of the routed base left no slew over 332 ps, and neither change has
+    been through a full run. Flat insertion in this run is 654.5 ps
+    against 600; flat skew 98.9 ps is within 100.
   - Final top: its second ECO round stopped on ODB-0370, as a net of a
     dont_touch port buffer was created again. `4d3b7de` releases such
     cells for the reconnection. Its sign-off did not run.
