@@ -20,6 +20,16 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
 }
 
+# Port buffers are dont_touch so that repair keeps them at their pins. A
+# swap leaves the cell where it is, so their mark is lifted for the swap
+# alone (ODB-0368 stopped the final top on port_buffer_tag_rd_ready_7_).
+proc swap_flavour {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+}
+
 # SWAPS
 # Each round takes the paths still short of the margin and moves every LVT
 # or RVT logic cell on them to its SLVT twin. The resizer's own swap move
@@ -42,7 +52,7 @@ for {set round 0} {$round < 10} {incr round} {
             }
             set twin [[ord::get_db] findMaster ${stem}SL]
             if {$twin ne "NULL"} {
-                $inst swapMaster $twin
+                swap_flavour $inst $twin
                 incr round_swaps
             }
         }
@@ -72,7 +82,7 @@ if {[info exists ::env(ECO_VT_REGISTERS)] && $::env(ECO_VT_REGISTERS)} {
         }
         set twin [[ord::get_db] findMaster ${stem}SL]
         if {$twin ne "NULL"} {
-            $inst swapMaster $twin
+            swap_flavour $inst $twin
             incr register_swaps
         }
     }
