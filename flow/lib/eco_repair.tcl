@@ -182,6 +182,20 @@ foreach {round pattern replacement} {1 {_ASAP7_75t_[RL]$} _ASAP7_75t_SL 2 {^BUFx
 # repair below.
 if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
     set reach [expr {round($::env(CLOCK_LEAF_REACH) * [$block getDbUnitsPerMicron])}]
+
+    # A leaf routed on M2 is slow well within that reach. In clean-signoff-4
+    # a 51 um leaf with 53 um of M2 gave eight registers 65 ps of clock slew
+    # at TT. Registers whose clock slew, at the slowest corner loaded, is over
+    # CLOCK_LEAF_SLEW count as far too.
+    set slow_clock [dict create]
+    if {[info exists ::env(CLOCK_LEAF_SLEW)] && $::env(CLOCK_LEAF_SLEW) ne ""} {
+        foreach pin [get_pins -quiet -hierarchical */CLK] {
+            if {[get_property $pin slew_max] > $::env(CLOCK_LEAF_SLEW)} {
+                dict set slow_clock [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+            }
+        }
+        utl::info FLW 970 "Registers over $::env(CLOCK_LEAF_SLEW) ps of clock slew: [dict size $slow_clock]."
+    }
     set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
     set split 0
     foreach net [$block getNets] {
@@ -199,7 +213,8 @@ if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
                 continue
             }
             lassign [$iterm getAvgXY] found x y
-            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach
+                || [dict exists $slow_clock [[$iterm getInst] getName]]} {
                 lappend far $iterm
             }
         }
@@ -240,7 +255,7 @@ if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
         }
         $buffer setLocation $centre_x $centre_y
         $buffer setPlacementStatus PLACED
-        utl::info FLW 963 "Clock leaf [$net getName]: [llength $far] registers beyond $::env(CLOCK_LEAF_REACH) um or nearer the new buffer, buffer clkleaf_buffer_$split."
+        utl::info FLW 963 "Clock leaf [$net getName]: [llength $far] registers beyond $::env(CLOCK_LEAF_REACH) um, slow or nearer the new buffer, buffer clkleaf_buffer_$split."
         incr split
     }
     global_connect

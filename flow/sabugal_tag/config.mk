@@ -130,6 +130,8 @@ export ECO_HOLD_MARGIN = 15
 # sized without extracted wires.
 export ECO_SLEW_MARGIN = 10
 # The ECO also sizes for setup, and gives registers more than 55 um from
-# their clock leaf's driver a buffer of their own (eco_repair.tcl).
+# their clock leaf's driver, or over 50 ps of clock slew at SS (10 ps under
+# the 60 ps at TT), a buffer of their own (eco_repair.tcl).
 export ECO_SETUP_REPAIR = 1
 export CLOCK_LEAF_REACH = 55
+export CLOCK_LEAF_SLEW = 50
