@@ -244,6 +244,10 @@ if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
                 lappend far $iterm
             }
         }
+        # Names go on from those that earlier rounds gave.
+        while {[$block findInst clkleaf_buffer_$split] ne "NULL" || [$block findNet clkleaf_net_$split] ne "NULL"} {
+            incr split
+        }
         set buffer [odb::dbInst_create $block $leaf_master clkleaf_buffer_$split]
         set leaf [odb::dbNet_create $block clkleaf_net_$split]
         $leaf setSigType CLOCK
