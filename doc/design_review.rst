@@ -121,8 +121,8 @@ FP6  minor    ``hclk`` registers in the row channel on a   ``hclk`` logic held i
               ``scan_out`` slews.
 FP7  minor    Every route of the top left violations at    The top blocks each strip on its layer       sign-off's router and DRC items;
               ``u_slice5``'s east edge (M2 spacing, an M6  (``slice_edges.tcl``) in the floorplan, and  ``runs/clean-signoff-3.rst``
-              short), which cost each ECO round two        in the ECO on a top routed before.
-              clean-up routes. The slice abstract's M1 to
+              short), which cost each ECO round two        in the ECO on a top routed before.           ``runs/clean-signoff-4.rst`` (both
+              clean-up routes. The slice abstract's M1 to                                               full routes with no violation)
               M5 obstructions end 54 nm short of its side
               edges, and the router used that strip.
 ==== ======== ============================================ ============================================ ======================================

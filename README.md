@@ -111,36 +111,33 @@ Open:
   top, placed with the base slice's views, spends 409 ps against the
   200 ps that the specification gives it (runs/final-top-1.rst).
 - `make signoff` has not yet given SIGNOFF PASS on both levels in one run
-  from a clean checkout. The latest, `clean-signoff-3`
-  (runs/clean-signoff-3.rst), started at `ce85478` from an empty build
-  folder, and took `5d8ad82` and `120ee10` while it ran, each before the
-  steps that read them. Both slices were rebuilt and signed off again
-  (SIGNOFF PASS, the same cells and slack as the release runs within
-  0.2 ps). Both tops were routed. With the slice edge strips blocked (see
-  below), each top's ECO rounds ended without a router violation and took
-  about 45 minutes a round, against one to two hours before.
-  - Base top: three ECO rounds, the third with nothing to change. Its
-    sign-off ends SIGNOFF FAIL, with 28 checks passed (DRC, routing, LVS,
-    slack at setup +12.0 ps and hold +9.4 ps, IR 1.53% among them). It
-    fails electrical (four tag port buffers with 324 to 558 ps of
-    input slew against 320) and clocks (78.4 ps of clock slew at TT on
-    `u_cfg_bridge.access_reg[35]` against 60). The global router had sent
-    three row 1 tag outputs of `u_slice7` round the east edge on M2 and
-    M3, 268 um, and no later repair could mend them. One register was left
-    on a clock leaf that a new leaf buffer had lengthened. Both are now
-    handled by the ECO (`4d3b7de`, `122647a`). One trial round on a copy
-    of the routed base left no slew over 332 ps, and neither change has
-    been through a full run. Flat insertion in this run is 654.5 ps
-    against 600; flat skew 98.9 ps is within 100.
-  - Final top: its second ECO round stopped on ODB-0370, as a net of a
-    dont_touch port buffer was created again. `4d3b7de` releases such
-    cells for the reconnection. Its sign-off did not run.
-- Router violations at the east edge of `u_slice5` in every top route
-  came from 54 nm strips along each slice's east and west edges, which the
-  slice abstract leaves unobstructed on M1 to M5. The router ran an M3
-  wire inside the slice there. The top's floorplan now blocks the strips
-  (`120ee10`, doc/design_review.rst FP7); a full route with the strips in
-  the floorplan has not yet been run.
+  from a clean checkout. The latest, `clean-signoff-4`
+  (runs/clean-signoff-4.rst), started at `1f7f4fc` from an empty build
+  folder and ended in five and a half hours. Both slices were signed off
+  again (SIGNOFF PASS, the same cells and slack as the release runs within
+  0.2 ps). Both tops routed with no router violation, the first full routes
+  to do so, and their ECO rounds took about half an hour each.
+  - Base top: SIGNOFF FAIL with 29 checks passed (electrical, DRC,
+    routing, LVS, slack at setup +15.0 ps and hold +3.3 ps, IR 1.53%
+    among them) and one failed: clocks, with 65.5 ps of clock slew at TT
+    against 60 on eight registers of one north-band leaf. The leaf is
+    51 um long and routed on M2, so the ECO's 55 um reach did not pick
+    it. The ECO now also splits leaves by clock slew (`3f011d0`, with
+    `7cca1eb` for the buffer names of later rounds). One trial round on a
+    copy split that leaf and routed clean but left hold at -4.0 ps in the
+    flow's report; no further round and no sign-off has run with it.
+  - Final top: its first swap step stopped on ODB-0368 at a dont_touch
+    port buffer, fixed by `48d90bc`; its later steps were then run by hand
+    in the same build folder. Its sign-off ends SIGNOFF FAIL with 28
+    checks passed and ir (2.07% against 2.0 at a clock buffer of the
+    north-band tree), levels and record failed. The last two come from
+    the resumed steps, which merged the final slice's GDS again after its
+    sign-off had read it, so the top saw no judged slice. A make that
+    redoes a GDS without a change of content is open. The final's
+    hand-off views stopped on the same difference.
+  - Flat insertion is 618.9 ps (base) and 621.1 ps (final) against 600,
+    the best yet, and flat skew 80.2 ps (base, within 100) and 121.3 ps
+    (final).
 - Mutants (runs/mutants-6.rst): top 29 of 30 and slice 29 of 30, control
   mutants 100% at both levels, with the bench of `81bceb7`. Slice
   survivor 7 is proved equal to the RTL (`make prove-mutant`). Top
@@ -153,6 +150,10 @@ Open:
 
 Closed in this work:
 
+- Router violations at the slice edges: the slice abstract leaves a 54 nm
+  strip along each side edge unobstructed on M1 to M5, and the top's
+  floorplan now blocks the strips (`120ee10`, doc/design_review.rst FP7).
+  Both full routes of `clean-signoff-4` ended with no violation.
 - Top: tag port buffers in the south band and a repeater in the row
   channel under each of the 1,220 row 1 tag outputs; port buffers of the
   other ports at their pins; the `hclk` logic held in the fabric region
