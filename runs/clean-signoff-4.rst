@@ -154,9 +154,15 @@ levels, record``:
   input's content changed is a fault of the Makefile's use of the flow's
   date-based targets, and it is open.
 - The IR drop of 2.07% is at a BUFx24 of the north-band clock tree under
-  ``clktrunk_north_tap3``, next to the leaf above. The base reads 1.53%
-  with the same tree; what raised the final's peak was not found in this
-  run.
+  ``clktrunk_north_tap3``, next to the leaf above. The tree builder gave
+  the final a level more there than the base: four BUFx24
+  (``clkbuf_3_4_0`` to ``clkbuf_3_7_0``) and three INVx8 dummy loads
+  (``clkload85``, ``86``, ``88``) stand in two rows within 7 um, at
+  x = 553.9 to 560.7 um and y = 245.4 um, beside the trunk's tap and
+  balance buffers. The base has three BUFx24 there, with 14 um between
+  them, and reads 1.53%. Spreading those buffers, or a smaller tree
+  buffer where its load allows, is the fix to try; it was not tried in
+  this run.
 
 Own checks
 ----------

@@ -129,8 +129,9 @@ Open:
   - Final top: its first swap step stopped on ODB-0368 at a dont_touch
     port buffer, fixed by `48d90bc`; its later steps were then run by hand
     in the same build folder. Its sign-off ends SIGNOFF FAIL with 28
-    checks passed and ir (2.07% against 2.0 at a clock buffer of the
-    north-band tree), levels and record failed. The last two come from
+    checks passed and ir (2.07% against 2.0 among four BUFx24 and three
+    dummy loads of the north-band clock tree, packed within 7 um), levels
+    and record failed. The last two come from
     the resumed steps, which merged the final slice's GDS again after its
     sign-off had read it, so the top saw no judged slice. A make that
     redoes a GDS without a change of content is open. The final's
