@@ -21,6 +21,18 @@ views = build/tag_slice/views/$(REVISION)
 # Written once both ECOs of a routed database have run, so that a later make
 # does not run them again on their own result.
 eco_done = $(call results,$(1))/6_eco.done
+# The flow's GDS merge depends on a phony target, so each call of its
+# finish writes the GDS again, with a new date inside the file, and a
+# sign-off that read the old one no longer matches it (clean-signoff-4).
+# Once the ECOs have written the GDS, only the report, netlist and SDC are
+# brought up to date, and the ECOs write the GDS again whenever they run.
+finish = \
+	if [ -f $(call eco_done,$(1)) ] && [ -f $(call results,$(1))/6_final.gds ]; then \
+		$(call orfs,$(1)) $(CURDIR)/build/$(1)/logs/asap7/$(1)/$(REVISION)/6_report.log \
+			$(CURDIR)/$(call results,$(1))/6_final.v $(CURDIR)/$(call results,$(1))/6_final.sdc; \
+	else \
+		$(call orfs,$(1)) finish; \
+	fi
 # The ECOs edit 6_1_fill.odb in place and read the last report's parasitics,
 # so a sequence that stopped part way starts again from the routed database
 # and its first extraction, kept aside when the sequence first starts.
@@ -56,7 +68,7 @@ place-tag_slice: synth-tag_slice
 # capacitance with the extracted parasitics, then extraction and GDS again.
 # The swaps keep every wire, so the second ECO reads the first extraction.
 route-tag_slice: place-tag_slice
-	$(call orfs,tag_slice) finish
+	$(call finish,tag_slice)
 	if [ ! -f $(call eco_done,tag_slice) ] || [ $(call results,tag_slice)/5_route.odb -nt $(call eco_done,tag_slice) ]; then \
 		$(call eco_start,tag_slice) || exit 1; \
 		$(call orfs,tag_slice) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt && \
@@ -109,7 +121,7 @@ top_eco_metrics = build/sabugal_tag/logs/asap7/sabugal_tag/$(REVISION)/6_report.
 top_eco_drc = build/sabugal_tag/reports/asap7/sabugal_tag/$(REVISION)/eco_repair_drc.rpt
 
 route-sabugal_tag: place-sabugal_tag
-	$(call orfs,sabugal_tag) finish
+	$(call finish,sabugal_tag)
 	if [ ! -f $(call eco_done,sabugal_tag) ] || [ $(call results,sabugal_tag)/5_route.odb -nt $(call eco_done,sabugal_tag) ]; then \
 		$(call eco_start,sabugal_tag) || exit 1; \
 		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt || exit 1; \
