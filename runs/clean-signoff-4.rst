@@ -150,9 +150,13 @@ levels, record``:
   sign-off had read it. Without a judged slice, the top's power is its
   own 9.0 mW. The hand-off views of the final stopped on the same
   difference (``views_manifest: ... 6_final.gds: differs from the ...
-  6_final.gds that sign-off read``). A make that redoes a GDS when no
-  input's content changed is a fault of the Makefile's use of the flow's
-  date-based targets, and it is open.
+  6_final.gds that sign-off read``). The flow's merged GDS depends on
+  the phony target ``check-klayout``, so each call of its ``finish``
+  merges again, and the new file carries a new date. Once a level's ECOs
+  have written its GDS, make now brings only the report, netlist and SDC
+  up to date (``d03575a``). With it, ``make route-tag_slice REVISION=base``
+  in the clone took 14 s and left the slice's GDS with the same SHA-1
+  (``54ee18eb``) and date.
 - The IR drop of 2.07% is at a BUFx24 of the north-band clock tree under
   ``clktrunk_north_tap3``, next to the leaf above. The tree builder gave
   the final a level more there than the base: four BUFx24

@@ -133,9 +133,11 @@ Open:
     dummy loads of the north-band clock tree, packed within 7 um), levels
     and record failed. The last two come from
     the resumed steps, which merged the final slice's GDS again after its
-    sign-off had read it, so the top saw no judged slice. A make that
-    redoes a GDS without a change of content is open. The final's
-    hand-off views stopped on the same difference.
+    sign-off had read it, so the top saw no judged slice: the flow's GDS
+    merge hangs on a phony target. A later make now leaves a level's GDS
+    alone once its ECOs have written it (`d03575a`; a second make of the base
+    slice left its GDS byte for byte). The final's hand-off views stopped
+    on the same difference.
   - Flat insertion is 618.9 ps (base) and 621.1 ps (final) against 600,
     the best yet, and flat skew 80.2 ps (base, within 100) and 121.3 ps
     (final).
