@@ -126,7 +126,27 @@ routed six nets to 0 violations. Its report then showed hold at -4.0 ps
 extracted), so ``eco_round_needed`` asked for another round, and the copy
 lacked the slice GDS for its merge. Read with OpenSTA at TT on that
 report's parasitics, no register of the copy has more than 50 ps of clock
-slew. No further round and no sign-off ran on it.
+slew.
+
+A second round on the copy (18:33 to 19:04, 12 threads) found no register
+over 50 ps (``FLW-0970``: 0), added two hold buffers, routed three nets to
+0 violations, and its report showed nothing left (hold +13.4 ps). After the
+last swap step, report and GDS, sign-off was run on the copy for four
+checks only, which is no sign-off:
+
+.. code-block:: text
+
+   signoff run signoff/sabugal_tag.toml -j 12 --only clocks,slack,electrical,routing
+   PASS  electrical   13 of 13 items passed, 82 s
+   PASS  slack        36 of 36 items passed, 82 s
+   PASS  routing      5 of 5 items passed, 354 s
+   PASS  clocks       16 of 16 items passed, 626 s
+   SIGNOFF PARTIAL sabugal_tag (not signed off): 4 passed; not run: ...
+
+Its figures: setup +15.0 ps, hold +3.4 ps, clock slew at most 42.5 ps,
+clock skew 77.3 ps, port skew 19.7 ps. DRC, LVS, IR, power and the other
+checks did not run on the copy, so the base top stays not signed off until
+a full run.
 
 Final top sign-off
 ------------------
@@ -206,8 +226,9 @@ final's flat skew. The flat insertion of the base is the best of any run
 What was not run
 ----------------
 
-- No top sign-off with ``3f011d0`` and ``7cca1eb``; the base trial round
-  above is the only run of them.
+- No full top sign-off with ``3f011d0`` and ``7cca1eb``; the two trial
+  rounds on a copy of the base and the four-check run above are the only
+  runs of them.
 - The base's hand-off views ran after its sign-off; the final's stopped as
   above.
 - ``signoff run --release`` was not run, since no top passed.

@@ -123,9 +123,11 @@ Open:
     against 60 on eight registers of one north-band leaf. The leaf is
     51 um long and routed on M2, so the ECO's 55 um reach did not pick
     it. The ECO now also splits leaves by clock slew (`3f011d0`, with
-    `7cca1eb` for the buffer names of later rounds). One trial round on a
-    copy split that leaf and routed clean but left hold at -4.0 ps in the
-    flow's report; no further round and no sign-off has run with it.
+    `7cca1eb` for the buffer names of later rounds). Two trial rounds on
+    a copy split that leaf and routed clean, and sign-off's clocks, slack,
+    electrical and routing checks then passed on the copy (clock slew at
+    most 42.5 ps, setup +15.0 ps, hold +3.4 ps). That was a run of four
+    checks, not a sign-off; DRC, LVS, IR and the rest did not run on it.
   - Final top: its first swap step stopped on ODB-0368 at a dont_touch
     port buffer, fixed by `48d90bc`; its later steps were then run by hand
     in the same build folder. Its sign-off ends SIGNOFF FAIL with 28
