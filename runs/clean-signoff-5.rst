@@ -1,3 +1,13 @@
+The same build folder was taken on at ``6477aea`` (the flow as at
+``28ae0a9``) with ``make signoff`` at 03:02 on 2026-12-24. The base top
+went from its routed database into the ECO, and the final top's detailed
+route started again from its global route. Ten minutes in, the kernel
+killed the final top's router for memory, while both slices' sign-off
+runs and the base top's ECO shared the host (47 GB, no swap). It was
+started again at 03:41 (``make route-sabugal_tag REVISION=final``), once
+the base slice's sign-off had ended. Its sign-off, own checks and views
+were then run one by one with the commands that ``make signoff`` uses.
+
 clean-signoff-5: make signoff from a fresh clone, with the top's tree buffers spread
 ====================================================================================
 
@@ -105,6 +115,117 @@ rule on four nets (``GRT-0273``), as in earlier runs. Its detailed route
 ended at 02:35 after 70 minutes with 0 violations. The final's global
 route ended at 01:43, and its detailed route was still running at 02:40.
 Neither top's ECO or sign-off could run before this work stopped.
+
+Both tops after the fixes
+-------------------------
+
+The same build folder was taken on at ``6477aea`` (the flow as at
+``28ae0a9``) with ``make signoff`` at 03:02 on 2026-12-24. The base top
+went from its routed database into the ECO; the final top's detailed
+route had been stopped and started again. The final top's route was
+killed by the kernel for memory at 03:12, while both slices' sign-off
+runs and the base top's ECO shared the host, so it was started again on
+its own at 03:41 (``make route-sabugal_tag REVISION=final``), and its
+sign-off, own checks and views were then run one by one with the
+commands that ``make signoff`` uses.
+
+================== ================================ ================================
+step               base                             final
+================== ================================ ================================
+detailed route     0 violations (02:35)             0 violations, 93 min, peak
+                                                    31.5 GB (05:14)
+ECO rounds         2: leaf splits for 17 registers  1: leaf splits for 17
+                   over 50 ps of clock slew, 198    registers, 163 cells added,
+                   cells added; round 2 for hold    372 nets routed again
+                   -12.6 ps, 21 cells
+after the ECO      setup +13.9 ps, hold +10.3 ps,   setup +8.3 ps, hold +0.7 ps,
+(flow's report)    no slew, capacitance or fanout   no slew, capacitance or fanout
+                   miss                             miss
+top sign-off       SIGNOFF PASS, 30 passed (07:47)  run by hand from 07:22, below
+================== ================================ ================================
+
+The base top's sign-off figures, from its ``report.json``:
+
+============================ =============== ===============
+figure                       clean-signoff-4 this run
+============================ =============== ===============
+clock slew (TT)              65.5 ps (fail)  45.5 ps
+setup, SS                    +15.0 ps        +14.8 ps
+hold, FF                     +3.3 ps         +14.3 ps
+IR drop (VDD)                1.53%           1.53%, 10.7 mV
+power (workload)             301.6 mW        301.6 mW
+DRC, router violations       0, 0            0, 0
+============================ =============== ===============
+
+The clock-slew miss of clean-signoff-4 is gone: the ECO's first round
+found 17 registers over 50 ps of clock slew and split their leaves
+(``3f011d0``), and sign-off's clocks check passed with the worst at
+45.5 ps.
+
+Its own checks: floorplan, SLVT share (8.5% of 23,751 cells), scan shift
+(4 of 4 slice chains, 36 of 36 top chains) and the four-state reset check
+passed. Flat timing failed as before, with the best insertion yet:
+
+============================ ======= =============== ===============
+flat, SS                     limit   clean-signoff-4 this run
+============================ ======= =============== ===============
+insertion, late max          600 ps  618.9 ps        610.3 ps
+skew, late                   100 ps  80.2 ps         73.1 ps
+setup                        0 ps    -19.6 ps        -15.6 ps
+                                                     (``scan_out[28]``)
+hold, FF                     0 ps    +0.2 ps         +8.7 ps
+trunk to the slice pins      280 ps  354.5 to        351.0 to 366.4 ps
+                                     373.9 ps
+============================ ======= =============== ===============
+
+The final top's sign-off (``signoff run signoff/sabugal_tag_final.toml``,
+the command that ``make signoff`` gives) passed every check that had ended
+by 08:55, among them slack, electrical, clocks, routing, LVS, gate-level
+runs and IR. Its drop is 1.54% on VDD and 1.34% on VSS, against 2.07% in
+clean-signoff-4, so the spread of the large tree buffers (``28ae0a9``)
+cleared the miss. DRC and mutants were still running when this record was
+written.
+
+The final top's own checks: floorplan, SLVT share (8.5% of 23,967
+cells), scan shift (4 of 4 and 36 of 36 chains) and the four-state reset
+check passed. Flat timing at SS failed with insertion 625.6 ps (621.1 ps
+in clean-signoff-4), skew 125.8 ps (121.3 ps) and setup -33.2 ps at
+``u_slice7/u_table.requeued[20]``; flat hold was +1.4 ps at FF. The trunk
+check failed with seven nets off their layers and paths from the split
+510.8 to 566.9 um (9.9% apart).
+
+The base top's trunk check failed on the same structure as before: four node nets
+with 0% on M6 and M7, and paths from the split 512.9 to 564.8 um long
+(9.2% apart against 5%, 10.0% in clean-signoff-4).
+
+Memory
+------
+
+The host has 47 GB and no swap. The flow's logs give these peaks, each
+router at eight threads:
+
+============================== ==========
+step                           peak
+============================== ==========
+slice detailed route           18.0 and 18.3 GB
+top detailed route, base       27.3 GB
+top detailed route, final      32.3 GB
+top ECO round (its router)     12.1 GB
+top sign-off (the command)     7.2 GB
+============================== ==========
+
+The routers use about 11 GB through their first iterations and climb in
+the late ones, when few violations are left. The two tops' detailed
+routes together would need 59 GB. In clean-signoff-5 they only overlapped
+before the final's late iterations, so both survived, but the kernel
+killed the final's router the next morning beside two sign-off runs and
+an ECO round. A second clean run started at 04:36 beside this one, at the
+lowest priority and marked as the kernel's first choice to kill,
+``clean-signoff-6``, lost both slices' routers the same way at 07:16 and
+07:30. From ``8b00a5d`` the two revisions take turns at the top's router,
+for the detailed route and for each ECO round, while the rest of the
+flow still runs side by side. That adds up to one top detailed route to
+a whole ``make signoff`` (70 to 90 minutes on this host).
 
 What was not run
 ----------------

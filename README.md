@@ -113,17 +113,31 @@ Open:
 - `make signoff` has not yet given SIGNOFF PASS on both levels in one run
   from a clean checkout. The latest, `clean-signoff-5`
   (runs/clean-signoff-5.rst), started at `5de493d` on a host about twice
-  as slow as before. Both slices were signed off again (SIGNOFF PASS, the
-  same figures as `clean-signoff-4`), and both tops stopped in the tree
-  step (signal 11 in the detailed placer). The padding that spreads the
-  top's large tree buffers was still set when the fabric group was
-  legalized; it now ends after the spread (`28ae0a9`). On the final top's
-  placed database the tree step then ran through, and the grid's
-  estimated drop at the tree (`make ir-estimate-cts`, not a sign-off
-  figure) fell from 2.30% to 1.63%, with the peak off the clock buffers
-  where sign-off had found 2.07%. Neither top has been routed or judged
-  with `3f011d0`, `7cca1eb` and `28ae0a9`. At this host's speed a whole
-  `make signoff` takes about ten hours.
+  as slow as before, where a whole `make signoff` takes about ten hours,
+  longer than the host stays up for one run. Both slices were signed off
+  again (SIGNOFF PASS, the same figures as `clean-signoff-4`). Both tops
+  stopped in the tree step (signal 11 in the detailed placer), fixed by
+  `28ae0a9`. The same build folder was then taken on from the tops'
+  placed databases at `28ae0a9` and `6477aea` (a continuation, not a
+  clean run), and the final top's sign-off, own checks and views were run
+  by hand after the kernel killed its router for memory.
+  - Base top: SIGNOFF PASS, 30 passed. The ECO split the leaves of 17
+    registers over 50 ps of clock slew (`3f011d0`), and sign-off read
+    45.5 ps of clock slew at TT, setup +14.8 ps, hold +14.3 ps and IR
+    1.53%.
+  - Final top: every check that had ended by 08:55 passed, IR among them
+    at 1.54% (2.07% in `clean-signoff-4`, now that the large tree buffers
+    are spread); DRC and mutants were still running when these figures
+    were written.
+  - Own checks on both tops: floorplan, SLVT share, scan shift and the
+    four-state reset check pass; flat timing and the trunk check fail as
+    listed above (base insertion 610.3 ps and skew 73.1 ps, setup
+    -15.6 ps; final 625.6 ps, 125.8 ps, setup -33.2 ps).
+  - The two tops' detailed routes peak at 27 and 32 GB on a 47 GB host,
+    so from `8b00a5d` the revisions take turns at the top's router. A
+    second clean run, `clean-signoff-6`, started at `6477aea` beside the
+    continuation, lost both slices' routers to the kernel for memory and
+    has not been run again.
 - The run before, `clean-signoff-4` (runs/clean-signoff-4.rst), started
   at `1f7f4fc` from an empty build folder and ended in five and a half
   hours. Both slices were signed off
@@ -230,7 +244,7 @@ off.
 | `make ci` | the test command (about 15 minutes): model tests, function checks of both levels, the slice flow through global placement with its constraint and floorplan checks, early constraint checks of both levels |
 | `make place` | both levels through detailed placement, with the slice views for the top |
 | `make route` | both levels to GDS (`REVISION=base` or `final`), each routed database mended by the threshold-voltage ECO and the hold, slew, capacitance, setup and clock-leaf ECO (up to four rounds, while the report shows a repair left to do, and a last swap round at the top); the slice's views from its final database |
-| `make signoff` | both revisions of both levels from a clean checkout to GDS, `signoff run` on each configuration, the hand-off views, the own checks, the revision comparison and a summary (hours, outside CI); the revisions run side by side, and the slice's sign-off while the top is built |
+| `make signoff` | both revisions of both levels from a clean checkout to GDS, `signoff run` on each configuration, the hand-off views, the own checks, the revision comparison and a summary (hours, outside CI); the revisions run side by side, and the slice's sign-off while the top is built, but take turns at the top's router for memory |
 | `make final` | the final revision's tree in build/final (`eco/apply.sh`) and the check of its generated sign-off configurations |
 | `make final-bench`, `make final-model` | the final revision's directed cases one by one, and its reference model and Murphi pipeline model |
 | `make views` | the hand-off views of both revisions (`views.mk`): GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, and a manifest |
