@@ -141,7 +141,7 @@ ECO rounds         2: leaf splits for 17 registers  1: leaf splits for 17
 after the ECO      setup +13.9 ps, hold +10.3 ps,   setup +8.3 ps, hold +0.7 ps,
 (flow's report)    no slew, capacitance or fanout   no slew, capacitance or fanout
                    miss                             miss
-top sign-off       SIGNOFF PASS, 30 passed (07:47)  run by hand from 07:22, below
+top sign-off       SIGNOFF PASS, 30 passed (07:47)  SIGNOFF PASS, 31 passed (09:38)
 ================== ================================ ================================
 
 The base top's sign-off figures, from its ``report.json``:
@@ -179,12 +179,22 @@ trunk to the slice pins      280 ps  354.5 to        351.0 to 366.4 ps
 ============================ ======= =============== ===============
 
 The final top's sign-off (``signoff run signoff/sabugal_tag_final.toml``,
-the command that ``make signoff`` gives) passed every check that had ended
-by 08:55, among them slack, electrical, clocks, routing, LVS, gate-level
-runs and IR. Its drop is 1.54% on VDD and 1.34% on VSS, against 2.07% in
-clean-signoff-4, so the spread of the large tree buffers (``28ae0a9``)
-cleared the miss. DRC and mutants were still running when this record was
-written.
+the command that ``make signoff`` gives) ran from 07:22 to 09:38 and ended
+SIGNOFF PASS with 31 passed:
+
+============================ =============== ===============
+final top                    clean-signoff-4 this run
+============================ =============== ===============
+IR drop (VDD)                2.07% (fail)    1.54%, 10.8 mV
+setup, SS                    -               +12.2 ps
+hold, FF                     -               +1.4 ps
+clock slew (TT)              -               44.5 ps
+port skew                    -               43.9 ps
+power (workload)             -               303.1 mW
+DRC, router violations       0, 0            0, 0
+============================ =============== ===============
+
+The spread of the large tree buffers (``28ae0a9``) cleared the IR miss.
 
 The final top's own checks: floorplan, SLVT share (8.5% of 23,967
 cells), scan shift (4 of 4 and 36 of 36 chains) and the four-state reset

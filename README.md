@@ -125,10 +125,14 @@ Open:
     registers over 50 ps of clock slew (`3f011d0`), and sign-off read
     45.5 ps of clock slew at TT, setup +14.8 ps, hold +14.3 ps and IR
     1.53%.
-  - Final top: every check that had ended by 08:55 passed, IR among them
-    at 1.54% (2.07% in `clean-signoff-4`, now that the large tree buffers
-    are spread); DRC and mutants were still running when these figures
-    were written.
+  - Final top: SIGNOFF PASS, 31 passed, with IR 1.54% (2.07% in
+    `clean-signoff-4`, now that the large tree buffers are spread), setup
+    +12.2 ps, hold +1.4 ps and clock slew 44.5 ps.
+  - So every level of both revisions has passed sign-off in one build
+    folder. That folder was made in parts (the slices at `5de493d`, the
+    tops from placement at `28ae0a9` and `6477aea`, which change only
+    documents after it), with the final top's last steps run by hand, so
+    it is not the one clean run that the design's sign-off needs.
   - Own checks on both tops: floorplan, SLVT share, scan shift and the
     four-state reset check pass; flat timing and the trunk check fail as
     listed above (base insertion 610.3 ps and skew 73.1 ps, setup
