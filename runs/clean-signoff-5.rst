@@ -196,6 +196,14 @@ DRC, router violations       0, 0            0, 0
 
 The spread of the large tree buffers (``28ae0a9``) cleared the IR miss.
 
+After it, the final's hand-off views were written (``make handoff-views
+REVISION=final``, each corner in its own run), and ``make
+compare-revisions`` passed on outline, pins, pin order and slice placement
+and failed on the flat insertion of both revisions and the final's flat
+skew, as in clean-signoff-4. ``make signoff-summary`` then read SIGNOFF
+PASS for all four configurations (setup +11.9, +14.8, +3.8 and +12.2 ps;
+IR 0.86%, 1.53%, 0.56% and 1.54%).
+
 The final top's own checks: floorplan, SLVT share (8.5% of 23,967
 cells), scan shift (4 of 4 and 36 of 36 chains) and the four-state reset
 check passed. Flat timing at SS failed with insertion 625.6 ps (621.1 ps
