@@ -140,8 +140,9 @@ Open:
   - The two tops' detailed routes peak at 27 and 32 GB on a 47 GB host,
     so from `8b00a5d` the revisions take turns at the top's router. A
     second clean run, `clean-signoff-6`, started at `6477aea` beside the
-    continuation, lost both slices' routers to the kernel for memory and
-    has not been run again.
+    continuation, lost both slices' routers to the kernel for memory. It
+    was started again at `86500e8` from the slices' detailed route and has
+    no result yet.
 - The run before, `clean-signoff-4` (runs/clean-signoff-4.rst), started
   at `1f7f4fc` from an empty build folder and ended in five and a half
   hours. Both slices were signed off
