@@ -11,6 +11,8 @@ module ha_egress #(
     input  wire [23:0] buffer_way,
     input  wire [15:0] buffer_status,
     output wire [7:0]  buffer_grant,   // the buffer's head is taken this cycle
+    input  wire [7:0]  other_holding,  // the other port's output register holds the slice's responses
+    output reg  [7:0]  holding,
     output wire        rsp_valid,
     input  wire        rsp_ready,
     output wire [7:0]  rsp_id,
@@ -22,13 +24,18 @@ module ha_egress #(
 wire [7:0]  request;
 wire [7:0]  grant;
 wire        output_ready;
-reg  [13:0] selected;
-wire [13:0] output_data;
+reg  [16:0] selected;
+wire [16:0] output_data;
+wire [2:0]  output_slice;
+wire        leave;
+reg  [15:0] held_reg;             // responses of each slice in the output register, two bits a slice
 
 integer s;
 
 // SLICE SELECT
-assign request = buffer_valid & (PORT != 0 ? buffer_port : ~buffer_port);
+// A slice's head waits while the other port still holds an older response of
+// that slice, which keeps the slice's responses in decision order across ports.
+assign request = buffer_valid & (PORT != 0 ? buffer_port : ~buffer_port) & ~other_holding;
 assign buffer_grant = grant & {8{output_ready}};
 
 rr_arbiter #(
@@ -42,15 +49,15 @@ rr_arbiter #(
 );
 
 always @(*) begin
-    selected = 14'd0;
+    selected = 17'd0;
     for (s = 0; s < 8; s = s + 1) begin
-        selected = selected | ({14{grant[s]}} & {buffer_id[8*s +: 8], buffer_hit[s], buffer_way[3*s +: 3], buffer_status[2*s +: 2]});
+        selected = selected | ({17{grant[s]}} & {s[2:0], buffer_id[8*s +: 8], buffer_hit[s], buffer_way[3*s +: 3], buffer_status[2*s +: 2]});
     end
 end
 
 // OUTPUT REGISTER
 skid_buffer #(
-    .WIDTH (14)
+    .WIDTH (17)
 ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -62,9 +69,29 @@ skid_buffer #(
     .out_data  (output_data)
 );
 
+assign output_slice = output_data[16:14];
 assign rsp_id = output_data[13:6];
 assign rsp_hit = output_data[5];
 assign rsp_way = output_data[4:2];
 assign rsp_status = output_data[1:0];
+
+// HELD RESPONSES
+assign leave = rsp_valid & rsp_ready;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        held_reg <= 16'd0;
+    end else begin
+        for (s = 0; s < 8; s = s + 1) begin
+            held_reg[2*s +: 2] <= held_reg[2*s +: 2] + {1'b0, buffer_grant[s]} - {1'b0, leave && output_slice == s[2:0]};
+        end
+    end
+end
+
+always @(*) begin
+    for (s = 0; s < 8; s = s + 1) begin
+        holding[s] = |held_reg[2*s +: 2];
+    end
+end
 
 endmodule

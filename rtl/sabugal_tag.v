@@ -105,6 +105,8 @@ wire [23:0]  buffer_way;
 wire [15:0]  buffer_status;
 wire [7:0]   ha0_buffer_grant;
 wire [7:0]   ha1_buffer_grant;
+wire [7:0]   ha0_holding;
+wire [7:0]   ha1_holding;
 
 // FILL RECORDS
 wire [7:0]   fill_valid;
@@ -258,6 +260,8 @@ ha_egress #(
     .buffer_way    (buffer_way),
     .buffer_status (buffer_status),
     .buffer_grant  (ha0_buffer_grant),
+    .other_holding (ha1_holding),
+    .holding       (ha0_holding),
     .rsp_valid     (ha0_rsp_valid),
     .rsp_ready     (ha0_rsp_ready),
     .rsp_id        (ha0_rsp_id),
@@ -278,6 +282,8 @@ ha_egress #(
     .buffer_way    (buffer_way),
     .buffer_status (buffer_status),
     .buffer_grant  (ha1_buffer_grant),
+    .other_holding (ha0_holding),
+    .holding       (ha1_holding),
     .rsp_valid     (ha1_rsp_valid),
     .rsp_ready     (ha1_rsp_ready),
     .rsp_id        (ha1_rsp_id),
