@@ -150,7 +150,7 @@ diff -ruN a/rtl/scrub_walker.v b/rtl/scrub_walker.v
  
    output            update_valid,
    output     [10:0] update_region,
-@@ -25,38 +27,117 @@
+@@ -25,34 +27,43 @@
    input      [1:0]  retire_threshold,
    input      [10:0] count_region,
    input      [15:0] count_value,
@@ -190,7 +190,6 @@ diff -ruN a/rtl/scrub_walker.v b/rtl/scrub_walker.v
    assign countdown_next = (!enable || tick) ? interval - 16'd1 : countdown - 16'd1;
    assign owed_next = enable & ((owed & ~take) | tick);
  
--  assign following_set = scrub_set + 20'd1;
 +  // SCRUB READS
 +  reg  [1:0]  outstanding;
 +  reg         walking;                 // walk reads of walk_way are being issued
@@ -200,8 +199,16 @@ diff -ruN a/rtl/scrub_walker.v b/rtl/scrub_walker.v
 +  wire [1:0]  outstanding_next;
 +  wire [19:0] scrub_set_next;
 +
+   // HALVING
+   // The read of a region's first set need not be decided first, since the HBM
+   // may return out of order and a discarded read is decided only when read
+@@ -64,10 +75,80 @@
+ 
+   assign halve = halve_owed & (decided_set[19:9] == scrub_set[19:9]);
+ 
+-  assign following_set = scrub_set + 20'd1;
 +  assign scrub_take = take & ~walking;
-   assign needs_update = (decided_set[8:0] == 9'd0) | (|decided_corrected);
+   assign needs_update = halve | (|decided_corrected);
    assign finished = decided & ~needs_update;
 -  assign outstanding_next = outstanding + {1'b0, take} - {1'b0, finished} - {1'b0, update_done};
 +  assign outstanding_next = outstanding + {1'b0, scrub_take} - {1'b0, finished} - {1'b0, update_done};
@@ -278,7 +285,7 @@ diff -ruN a/rtl/scrub_walker.v b/rtl/scrub_walker.v
  
    always @(posedge clk) begin
      if (!rst_n) begin
-@@ -66,19 +147,42 @@
+@@ -77,21 +158,44 @@
        request_valid <= 1'b0;
        scrub_set <= 20'd0;
        pass_done <= 1'b0;
@@ -287,15 +294,18 @@ diff -ruN a/rtl/scrub_walker.v b/rtl/scrub_walker.v
 +      walking <= 1'b0;
 +      walk_issued <= 1'b0;
 +      walk_outstanding <= 2'd0;
+       halve_owed <= 1'b0;
      end
      else begin
        countdown <= countdown_next;
        owed <= owed_next;
        outstanding <= outstanding_next;
+-      halve_owed <= (take & (scrub_set[8:0] == 9'd0)) | (halve_owed & ~(decided & halve));
 -      request_valid <= owed_next & (outstanding_next < LIMIT);
 -      pass_done <= take & (scrub_set == 20'hFFFFF);
 -      if (take)
 -        scrub_set <= following_set;
++      halve_owed <= (scrub_take & (scrub_set[8:0] == 9'd0)) | (halve_owed & ~(decided & halve));
 +      request_valid <= owed_next & (walking_next ? walk_open : scrub_open);
 +      scrub_set <= scrub_set_next;
 +      pass_done <= scrub_take & (scrub_set == 20'hFFFFF);
@@ -325,9 +335,9 @@ diff -ruN a/rtl/scrub_walker.v b/rtl/scrub_walker.v
 +  assign request_set = walking ? {walk_region, walk_index} : scrub_set;
  
    // COUNTS
-   // The first set of a region halves the region's counts before adding.
-@@ -87,9 +191,4 @@
-   assign update_halve = (decided_set[8:0] == 9'd0);
+   assign update_valid = decided & needs_update;
+@@ -99,9 +203,4 @@
+   assign update_halve = halve;
    assign update_increment = decided_corrected;
  
 -  // The base revision retires nothing on counts.

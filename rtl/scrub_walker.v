@@ -53,8 +53,19 @@ module scrub_walker (
   assign countdown_next = (!enable || tick) ? interval - 16'd1 : countdown - 16'd1;
   assign owed_next = enable & ((owed & ~take) | tick);
 
+  // HALVING
+  // The read of a region's first set need not be decided first, since the HBM
+  // may return out of order and a discarded read is decided only when read
+  // again. The halving is therefore owed from the take of that read and goes
+  // with the first update of the region, whichever read it comes from. Until
+  // then the walker has not left the region, as two reads at most are in flight.
+  reg         halve_owed;
+  wire        halve;
+
+  assign halve = halve_owed & (decided_set[19:9] == scrub_set[19:9]);
+
   assign following_set = scrub_set + 20'd1;
-  assign needs_update = (decided_set[8:0] == 9'd0) | (|decided_corrected);
+  assign needs_update = halve | (|decided_corrected);
   assign finished = decided & ~needs_update;
   assign outstanding_next = outstanding + {1'b0, take} - {1'b0, finished} - {1'b0, update_done};
 
@@ -66,11 +77,13 @@ module scrub_walker (
       request_valid <= 1'b0;
       scrub_set <= 20'd0;
       pass_done <= 1'b0;
+      halve_owed <= 1'b0;
     end
     else begin
       countdown <= countdown_next;
       owed <= owed_next;
       outstanding <= outstanding_next;
+      halve_owed <= (take & (scrub_set[8:0] == 9'd0)) | (halve_owed & ~(decided & halve));
       request_valid <= owed_next & (outstanding_next < LIMIT);
       pass_done <= take & (scrub_set == 20'hFFFFF);
       if (take)
@@ -81,10 +94,9 @@ module scrub_walker (
   assign request_kind = KIND_SCRUB;
 
   // COUNTS
-  // The first set of a region halves the region's counts before adding.
   assign update_valid = decided & needs_update;
   assign update_region = decided_set[19:9];
-  assign update_halve = (decided_set[8:0] == 9'd0);
+  assign update_halve = halve;
   assign update_increment = decided_corrected;
 
   // The base revision retires nothing on counts.
