@@ -54,10 +54,8 @@ reg  [3:0]  core_count_reg;
 reg         core_up_reg;
 wire        fabric_ready;
 wire        request_sync;
-wire        link_reset;
 reg         acknowledge_reg;
 reg         busy_reg;
-reg         abandoned_reg;
 reg         core_error_reg;
 reg  [31:0] core_rdata_reg;
 reg  [7:0]  cfg_valid_reg;
@@ -66,15 +64,13 @@ reg  [7:0]  select_reg;           // one-hot slice of the access
 wire        access_clk;
 wire        start;
 wire        finish;
-wire        answered;
 reg  [31:0] selected_rdata;
 
 integer s;
 
 // FABRIC STATUS
-// fabric_up rises 8 cycles after the fabric reset ends. The core side keeps the
-// link in reset until then, so that a request cut off by the fabric reset has
-// settled before the link runs again.
+// fabric_up rises 8 cycles after the fabric reset ends. The core side starts
+// no access until then.
 always @(posedge hclk) begin
     if (!fabric_rst_n) begin
         fabric_count_reg <= 3'd0;
@@ -99,7 +95,8 @@ sync_2ff u_sync_acknowledge (
 
 // HOST SEQUENCE
 // A new access is launched only when the link is idle, so an access abandoned
-// after a timeout is finished by the core side before the hold register changes.
+// after a timeout or cut off by a fabric reset is finished by the core side
+// before the hold register changes.
 assign link_idle = (request_reg == acknowledge_sync);
 assign launch = (host_state_reg == HOST_IDLE) & host_valid & core_ready & link_idle;
 assign answer = (host_state_reg == HOST_WAIT) & link_idle;
@@ -154,10 +151,13 @@ always @(posedge hclk) begin
     end
 end
 
-// The request toggle is cleared while either side is in reset, as the core side
-// clears its acknowledge then.
+// The request toggle is cleared only while the core side is down, as the core
+// side clears its acknowledge then. A fabric reset must leave it alone, because
+// clearing it would itself be a toggle that the core side could take for a new
+// access. An access launched before that reset is carried out once, and its
+// answer finds the host sequence idle.
 always @(posedge hclk) begin
-    if (!fabric_rst_n || !core_ready) begin
+    if (!core_ready) begin
         request_reg <= 1'b0;
     end else if (launch) begin
         request_reg <= ~request_reg;
@@ -208,10 +208,8 @@ sync_2ff u_sync_request (
 );
 
 // SLICE ACCESS
-assign link_reset = ~core_up_reg | ~fabric_ready;
-assign start = ~busy_reg & ~link_reset & (request_sync != acknowledge_reg);
+assign start = ~busy_reg & core_up_reg & fabric_ready & (request_sync != acknowledge_reg);
 assign finish = busy_reg & (|(cfg_rvalid & select_reg));
-assign answered = finish & ~abandoned_reg & ~link_reset;
 
 always @(*) begin
     selected_rdata = 32'd0;
@@ -236,7 +234,6 @@ always @(posedge clk) begin
     if (!core_rst_n) begin
         cfg_valid_reg <= 8'd0;
         busy_reg <= 1'b0;
-        abandoned_reg <= 1'b0;
     end else begin
         cfg_valid_reg <= {8{start}} & (8'd1 << hold_reg[38:36]);
         if (start) begin
@@ -244,21 +241,14 @@ always @(posedge clk) begin
         end else if (finish) begin
             busy_reg <= 1'b0;
         end
-        if (finish) begin
-            abandoned_reg <= 1'b0;
-        end else if (busy_reg && link_reset) begin
-            abandoned_reg <= 1'b1;
-        end
     end
 end
 
-// An access that was under way when the link was reset still waits for its
-// cfg_rvalid, so the next cfg_valid never overtakes it, but it is not answered.
 always @(posedge clk) begin
-    if (link_reset) begin
+    if (!core_up_reg) begin
         acknowledge_reg <= 1'b0;
         core_error_reg <= 1'b1;
-    end else if (answered) begin
+    end else if (finish) begin
         acknowledge_reg <= ~acknowledge_reg;
         core_error_reg <= 1'b0;
     end

@@ -129,19 +129,19 @@ reason = "the burst type, protection and the low bit of the transfer type carry 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_bridge.acknowledge_reg", "u_cfg_bridge.core_up_reg", "u_cfg_bridge.fabric_up_reg", "u_cfg_bridge.request_reg", "u_event_sync.acknowledge_reg", "u_event_sync.request_reg"]
-reason = "request and acknowledge levels of the configuration bridge's and the event transfer's four-phase handshakes, each into a two-flop synchronizer"
+reason = "the configuration bridge's request and acknowledge toggles and its core and fabric status levels, and the event transfer's four-phase request and acknowledge, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_bridge.hold_reg"]
 to = ["u_cfg_bridge.access_reg", "u_cfg_bridge.cfg_valid_reg", "u_cfg_bridge.select_reg"]
-reason = "the fabric side holds the access from before it raises the request until the acknowledge returns; the core side captures it behind the synchronized request"
+reason = "the fabric side loads the access as it toggles the request and holds it until the acknowledge toggle returns; the core side captures it behind the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_bridge.core_rdata_reg", "u_cfg_bridge.core_error_reg"]
 to = ["u_cfg_bridge.rdata_reg", "u_cfg_bridge.error_reg"]
-reason = "the core side holds the read data and error from before it raises the acknowledge until the request falls; the fabric side captures them behind the synchronized acknowledge"
+reason = "the core side loads the read data and error as it toggles the acknowledge and holds them until the next request; the fabric side captures them behind the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
