@@ -314,26 +314,32 @@ The slice reads the set's tag block, decodes the eight ways and decides.
   carries ``hit = 0`` and the victim way. A valid, dirty victim first sends a
   WRITEBACK of its line. The line is then requested with FILL, or with
   REFETCH when the status is UNCORRECTABLE or the line was found in a retired
-  way.
+  way. A miss that is neither UNCORRECTABLE nor NO_WAY has status CORRECTED
+  if any way of the block was corrected, else OK, also when the line was
+  found in a retired way.
 - A way that is not retired and decodes uncorrectable takes no part. If no
   participating way hits, the status is UNCORRECTABLE. A hit in another way
   still hits, with status OK or CORRECTED, since a line is held in one way
   only. In both cases the failing way is written back empty (tag, valid and
   dirty 0, with its new tree bit), an event of kind 0 (kind 1 on a scrub read)
-  reports set and way, and the way's retirement is queued. The tree bit of an
-  uncorrectable way counts as 0 in the victim search.
+  reports the set and the lowest-numbered failing way, and the retirement of
+  every failing way is queued. The tree bit of an uncorrectable way counts as
+  0 in the victim search.
 - A way that is already retired is never hit and never allocated. If it
   decodes uncorrectable, nothing is reported and no retirement is queued, and
   it is written back empty. If it holds the requested line, the lookup misses;
   a dirty line there sends a WRITEBACK with that way, which precedes the
   lookup's REFETCH, and the way is written back empty. If several retired ways
-  hold the line, the lowest-numbered one is used.
+  hold the line, the lowest-numbered one is used. A retired way that holds
+  another line keeps it.
 - If no way takes part as a victim, the status is NO_WAY, nothing is
   allocated, no FILL or REFETCH is sent and an event of kind 3 is raised. A
   dirty copy of the line in a retired way is still written back, and the
   NO_WAY response is then sent only after that WRITEBACK has been accepted on
   ``bm_req``, so the home agent's uncached access reads the written-back data.
-  The home agent then serves the access uncached.
+  The home agent then serves the access uncached. The status is NO_WAY also
+  when a way failed. The failing way is still reported and its retirement
+  queued, as above.
 - The access updates the tree so that it points away from the hit or victim
   way. The block is written back with every corrected way repaired, and with
   the new tree bits, whenever anything changed. Otherwise the slice pulses
@@ -415,8 +421,11 @@ an AHB access to a slice register  Completes with ERROR. ``ahb_hreadyout`` never
 while ``rst_n`` is asserted        stays low for more than 62 ``hclk`` cycles.
 an AHB access while ``hresetn`` is Not possible: the fabric is in reset.
 asserted                           ``ahb_hreadyout`` is 1.
-a register write and a lookup      A configuration write takes effect for the
-                                   lookups decided after it completes.
+a register write and a lookup      A write takes effect at the slice before
+                                   its AHB transfer ends. A decision or count
+                                   update during the transfer can see the old
+                                   or the new value, and every one after it
+                                   sees the new value.
 ================================== ===========================================
 
 Reset
@@ -499,21 +508,23 @@ r   name               access fields
 1   STATUS             RO     [0] ready (initialized, accepting lookups),
                               [1] initialization running, [2] SRAM clear
                               running, [13:8] live entries
-2   INIT_FIRST         RW     [19:0] first set to initialize
+2   INIT_FIRST         RW     [19:0] first set to initialize (reset 0)
 3   INIT_LAST          RW     [19:0] last set to initialize (reset 0xFFFFF)
 4   SCRUB_INTERVAL     RW     [15:0] cycles between scrub reads, reset 64,
                               0 reads as 1
-5   SCRUB_SET          RO     [19:0] next set the walker reads
+5   SCRUB_SET          RO     [19:0] next set the walker reads (reset 0)
 6   CORRECTED_COUNT    RO     [15:0] decided blocks with a corrected way,
                               saturating
 7   UNCORR_COUNT       RO     [15:0] uncorrectable ways reported, saturating
 8   RETIRE_DROP_COUNT  RO     [15:0] retirements dropped, saturating
 9   REGION_SELECT      RW     [10:0] region for registers 10 and 11
+                              (reset 0)
 10  REGION_WAYS        RW     [7:0] retired ways of the region; a write
                               retires the ways set in the data, as a
                               retirement does, and completes once the
-                              retirement is registered or dropped; ways are
-                              never re-enabled but by reset
+                              retirement is registered or dropped; a write
+                              with no way set does nothing (no event); ways
+                              are never re-enabled but by reset
 11  REGION_COUNTS      RO     [15:0] the region's 2-bit correctable counts,
                               way ``w`` in bits ``2w+1:2w``
 12  RETIRE_THRESHOLD   RW     final revision: [1:0] count that retires a way,
@@ -521,14 +532,17 @@ r   name               access fields
 13  reserved           RO     reads 0, as do 14 and 15
 === ================== ====== =================================================
 
-Initialization. A write of 1 to CTRL[1] while the slice is idle clears the
-ready bit, and the slice reads and then writes every set from INIT_FIRST to
-INIT_LAST with the all-zero block, which holds eight empty ways. Each read
-takes an in-flight entry, as a lookup does, so the write-slot rule holds.
-Lookups are held off until the last write has gone, then ready is set.
-A start while initialization or the SRAM clear is running is ignored. If
-INIT_FIRST is above INIT_LAST, the range wraps past 0xFFFFF. Ready rises once
-the last write has gone and no entry is live.
+Initialization. A write of 1 to CTRL[1] clears the ready bit, and the slice
+reads and then writes every set from INIT_FIRST to INIT_LAST with the
+all-zero block, which holds eight empty ways. Each read takes an in-flight
+entry, as a lookup does, so the write-slot rule holds. Lookups are held off
+until the last write has gone, then ready is set. A start with lookups in
+flight is taken. Those lookups, and any that the slice accepts while its
+``req_ready`` is still 1 in the cycle after the ready bit falls, finish under
+the same-set rule in acceptance order with the initialization reads. Later
+lookups wait for ready. A start while initialization or the SRAM clear is
+running is ignored. If INIT_FIRST is above INIT_LAST, the range wraps past
+0xFFFFF. Ready rises once the last write has gone and no entry is live.
 
 Scrub. With CTRL[0] set and the slice ready, the walker reads the set at
 SCRUB_SET once every SCRUB_INTERVAL cycles, whatever the lookup load, and then
@@ -539,9 +553,10 @@ lookups, and its tag read goes after replays and ahead of lookups. At most two
 scrub reads are in flight, so an interval below about 33 cycles gives two
 reads a round trip instead. A corrected way is written back repaired, raises
 an event of kind 5 and increments its region's 2-bit count for that way
-(saturating at 3). When the walker enters a region at a new pass it first
-halves the region's counts. An uncorrectable way is handled as on a lookup,
-with event kind 1. A block with nothing to repair ends in a release.
+(saturating at 3). Only scrub reads add to the region counts, not lookups.
+When the walker enters a region at a new pass it first halves the region's
+counts. An uncorrectable way is handled as on a lookup, with event kind 1. A
+block with nothing to repair ends in a release.
 
 Retirement. A way is retired by an uncorrectable decode, a write to
 REGION_WAYS, or (final revision) a count reaching RETIRE_THRESHOLD. The
@@ -558,6 +573,13 @@ Events. A slice sends one event per cycle at most. Kinds raised in the same
 cycle are held and sent in priority order, one per cycle; a repeat of a kind
 that is already held is merged. The set and way of kinds 0 and 1 are those of
 the first such event since that kind was last sent.
+
+An event at a slice's ``evt_valid`` sets its CAUSE bit, and ``ras_irq`` when
+its kind is unmasked, within 11 ns (6 ``hclk`` cycles) if no word is crossing
+to ``hclk``, and within 28 ns (14 ``hclk`` cycles) if a word is already in
+flight. An event of kind 0 or 1 updates the error log in the same cycle.
+Events that arrive meanwhile, from any slice, merge into the next word, so
+28 ns holds for every event outside resets.
 
 Predictive retirement (final revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,10 +602,10 @@ then works as follows.
 A walk read is handled as a scrub read (repairs, events of kinds 1 and 5,
 CORRECTED_COUNT and UNCORR_COUNT) but is not counted, and it empties the
 walked way, keeping the way's tree bit. A dirty line there is first sent as a
-WRITEBACK with the walked way. A clean line is emptied without a record. Ways
-that cross in one read are walked one after the other, each over the whole
-region. The walker reads the first set of a region only when no scrub read
-is in flight.
+WRITEBACK with the walked way. A clean line is emptied without a record. A
+walked way that holds no valid line is left as it is. Ways that cross in one
+read are walked one after the other, each over the whole region. The walker
+reads the first set of a region only when no scrub read is in flight.
 
 ================================== ===========================================
 case                               outcome
@@ -598,11 +620,12 @@ set                                order. A lookup decided first that finds
 a FILL or REFETCH of a line that   The walk's WRITEBACK is accepted on
 the walk writes back               ``bm_req`` first, since the lookup waits
                                    for the walk read's entry to be released.
-a RETIRE_THRESHOLD write in        Acts at the count updates after the write
-mid-pass                           completes. A count already at or above the
-                                   new threshold crosses at the way's next
-                                   correction. Writing 0 stops new crossings,
-                                   and a walk already started runs to its end.
+a RETIRE_THRESHOLD write in        Acts at the count updates after the
+mid-pass                           write's AHB transfer ends. A count already
+                                   at or above the new threshold crosses at
+                                   the way's next correction. Writing 0 stops
+                                   new crossings, and a walk already started
+                                   runs to its end.
 the walked way is the region's     The walk runs as usual, and lookups of the
 last                               region end in NO_WAY as in the base.
 a full retirement queue            The retirement is dropped, counted in

@@ -224,6 +224,19 @@ The acknowledge has no reset and falls when the request falls, so an
 that reset is delivered after it. An ``rst_n`` drops the request, and a word
 in flight may then be lost with the rest of the core side's state.
 
+The bound on the time from a slice's event to its cause bit (interface note,
+section Registers) is derived as follows. The event passes three ``clk``
+registers (the top's event register, the collector and the request), the
+request's crossing into the ``hclk`` word register, and the cause register.
+A handshake level reaches the register that acts on it within three cycles of
+the receiving clock, which are up to one cycle of phase to the first
+synchronizer stage, one to the second and one to the register. With no word
+in flight this gives 3 x 1 + 3 x 2 + 2 = 11 ns. A word already in flight was
+loaded at the latest when the event reached the collector, 2 ns after the
+event, and its four phases end at most 2 x (6 + 3) = 18 ns later in the next
+load, which gives 2 + 18 + 8 = 28 ns. Events of every slice that arrive
+meanwhile merge into the collector's pending bits, so no second word waits.
+
 Top
 ---
 
