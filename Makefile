@@ -248,9 +248,12 @@ signoff-level-sabugal_tag: route-sabugal_tag signoff-level-tag_slice
 signoff-views: signoff-level-sabugal_tag
 	$(MAKE) --no-print-directory handoff-views $(call failed,views)
 
+# The final revision adds every final case on the project's own bench
+# builds, since its sign-off bench holds neither final_decay nor
+# final_workload.
 signoff-checks: route-sabugal_tag
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final $(call failed,check-floorplan)
-	for check in vt-share scan-shift flat-timing check-trunk reset-xcheck; do \
+	for check in vt-share scan-shift flat-timing check-trunk reset-xcheck $(if $(filter final,$(REVISION)),final-bench); do \
 		$(MAKE) --no-print-directory $$check $(call failed,$$check); \
 	done
 

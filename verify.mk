@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 ci_out = build/ci
 
-.PHONY: ci ci-function ci-early model model-test vectors picture
+.PHONY: ci ci-function ci-early ci-final model model-test vectors picture
 
 # Function checks of both levels side by side, each in its own folder.
 ci-function:
@@ -20,10 +20,22 @@ ci-early: ci-flow synth-sabugal_tag
 	$(SIGNOFF) run signoff/tag_slice.toml --early $(call results,tag_slice)/3_3_place_gp.odb --out $(ci_out)/tag_slice_early
 	$(SIGNOFF) run signoff/sabugal_tag.toml -D slice_netlist=rtl/tag_slice.v --early $(call results,sabugal_tag)/1_2_yosys.v --out $(ci_out)/sabugal_tag_early
 
-# The function checks and the flow run side by side, after the final
-# revision's tree and the check of its generated configurations.
+# Function checks of the final revision and every final case. Mutants and
+# coverage of the final revision run in sign-off alone, to keep CI's time.
+ci-final: final
+	mkdir -p $(ci_out)
+	$(SIGNOFF) run signoff/tag_slice_final.toml --only lock,design,bench --out $(ci_out)/tag_slice_final_function > $(ci_out)/tag_slice_final_function.txt 2>&1 & slice=$$!; \
+	$(SIGNOFF) run signoff/sabugal_tag_final.toml -D slice_netlist=$(FINAL_TREE)/rtl/tag_slice.v --only lock,design,bench --out $(ci_out)/sabugal_tag_final_function > $(ci_out)/sabugal_tag_final_function.txt 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory final-bench > $(ci_out)/final_bench.txt 2>&1; bench_status=$$?; \
+	wait $$slice; slice_status=$$?; wait $$top; top_status=$$?; \
+	cat $(ci_out)/tag_slice_final_function.txt $(ci_out)/sabugal_tag_final_function.txt $(ci_out)/final_bench.txt; \
+	test $$slice_status -eq 0 -a $$top_status -eq 0 -a $$bench_status -eq 0
+
+# The function checks of both revisions and the flow run side by side,
+# after the final revision's tree and the check of its generated
+# configurations.
 ci: model-test final
-	$(MAKE) --no-print-directory -j2 ci-function ci-early
+	$(MAKE) --no-print-directory -j3 ci-function ci-early ci-final
 
 vectors:
 	python3 model/gen_vectors.py

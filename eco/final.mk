@@ -37,25 +37,33 @@ final-model:
 	python3 model/test_model_final.py
 	bash model/run_models_final.sh
 
-# The cases of eco/tb_final_cases.svh on the final tree's bench, which
-# eco/apply.sh gives their hooks.
-# final_decay needs the walker preset of the scrub_wrap run.
+# Every case of eco/tb_final_cases.svh, as eco/final_configs.py --cases
+# lists them, on the final tree's bench. The builds stay at -O0, since the
+# whole test sequence is one coroutine that takes gcc about eleven minutes
+# at -O0 and over half an hour at -O1, while the cases run in under a minute.
+final_cases = $(shell python3 eco/final_configs.py --cases)
+final_builds = $(sort $(foreach case,$(final_cases),$(lastword $(subst :, ,$(case)))))
+
 final-bench: final
-	for variant in plain preset; do \
-		define=; [ $$variant = preset ] && define=+define+WALKER_PRESET; \
-		verilator --timing --timescale 1ns/1ps --cc --main --exe --top-module sabugal_tag_tb \
-			--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
-			--output-groups 4 --output-split-cfuncs 1000 -I$(FINAL_TREE)/tb $$define \
-			--Mdir $(FINAL_TREE)/bench_$$variant -o bench tb/sram_models.v tb/icg_model.v \
-			$(addprefix $(FINAL_TREE)/,$(final_rtl) $(final_top_rtl)) \
-			$(FINAL_TREE)/tb/tag_ref_pkg.sv $(FINAL_TREE)/tb/sabugal_tag_tb.sv > $(FINAL_TREE)/bench_$$variant.log 2>&1 || exit 1; \
-		$(MAKE) -s -C $(FINAL_TREE)/bench_$$variant -f Vsabugal_tag_tb.mk -j2 OPT_FAST=-O0 OPT_GLOBAL=-O0 >> $(FINAL_TREE)/bench_$$variant.log 2>&1 || exit 1; \
-	done
-	cd $(FINAL_TREE) && status=0; \
-	for test in final final_resets final_workload final_decay final_meet final_threshold final_control final_lastway final_queue final_uncorrectable; do \
-		bench=bench_plain; [ $$test = final_decay ] && bench=bench_preset; \
-		$$bench/bench +test=$$test +seed=$(FINAL_SEED) > $$test.log 2>&1; \
-		echo "$$test: $$(grep -E 'BENCH (PASS|FAIL)' $$test.log || echo 'no verdict')"; \
+	test -n "$(final_cases)"
+	$(MAKE) --no-print-directory -j2 $(addprefix final-build-,$(final_builds))
+	cd $(FINAL_TREE) && rm -f bench.txt && status=0; \
+	for case in $(final_cases); do \
+		test=$${case%:*}; \
+		bench_$${case#*:}/bench +test=$$test +seed=$(FINAL_SEED) > $$test.log 2>&1; \
+		echo "$$test: $$(grep -E 'BENCH (PASS|FAIL)' $$test.log || echo 'no verdict')" >> bench.txt; \
+		grep -h '^FIGURE' $$test.log >> bench.txt; \
 		grep -q 'BENCH PASS' $$test.log || status=1; \
 	done; \
+	cat bench.txt; \
 	exit $$status
+
+# The walker preset build gives final_decay a walk near the end of its pass.
+final-build-%:
+	verilator --timing --timescale 1ns/1ps --cc --main --exe --top-module sabugal_tag_tb \
+		--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+		--output-groups 4 --output-split-cfuncs 1000 -I$(FINAL_TREE)/tb $(if $(filter preset,$*),+define+WALKER_PRESET) \
+		--Mdir $(FINAL_TREE)/bench_$* -o bench tb/sram_models.v tb/icg_model.v \
+		$(addprefix $(FINAL_TREE)/,$(final_rtl) $(final_top_rtl)) \
+		$(FINAL_TREE)/tb/tag_ref_pkg.sv $(FINAL_TREE)/tb/sabugal_tag_tb.sv > $(FINAL_TREE)/bench_$*.log 2>&1
+	$(MAKE) -s -C $(FINAL_TREE)/bench_$* -f Vsabugal_tag_tb.mk -j2 OPT_FAST=-O0 OPT_GLOBAL=-O0 >> $(FINAL_TREE)/bench_$*.log 2>&1
