@@ -67,3 +67,4 @@ eco-trial-1,2026-12-23,7cca1eb,top (base),two ECO rounds with 3f011d0 and 7cca1e
 clean-signoff-5,2026-12-23,5de493d,both levels and revisions,make signoff from a fresh clone on a host about twice as slow: both slices SIGNOFF PASS (29 and 30 passed); both tops stopped in the tree step (signal 11 in the detailed placer with the tree buffer padding still set; fixed by 28ae0a9); final top drop estimated at the tree 2.30% without the spread and 1.63% with it,11.9,0.0,10.4,-,0,-,49.4,46801
 clean-signoff-5b,2026-12-24,6477aea,top (both revisions),continuation of clean-signoff-5's build folder from the tops' placed databases (not a clean run; final top's route restarted after a kernel kill for memory and its sign-off run by hand): base top SIGNOFF PASS with 30 passed (clock slew 45.5 ps; IR 1.53%); final top SIGNOFF PASS with 31 passed (IR 1.54%); both tops routed with 0 violations,14.8,0.0,14.3,0,0,176084,78.3,23751
 clean-signoff-6,2026-12-24,6477aea,both levels and revisions,make signoff from a fresh clone at the lowest priority beside clean-signoff-5b: both slices' detailed routes killed by the kernel for memory (17.4 GB each); started again at 86500e8 from the slices' detailed route, no result yet,-,-,-,-,-,-,-,-
+final-bench-2,2026-12-24,ae8f325,both levels (final),make ci-final on four cores: sign-off lock design and bench on both final configurations pass (730 s and 742 s); make final-bench passes all ten final cases in 756 s with final_workload at 528.8 lookups per us with a walk running (seed 1),-,-,-,-,-,-,-,-
