@@ -152,10 +152,10 @@ reset       while asserted                   after release
 ``hresetn`` ``ahb_hreadyout`` is 1 and       The first transfer served is one
             ``ras_irq`` 0. The cause         whose address phase is sampled at the
             register, mask and error log are third rising ``hclk`` edge or later.
-            cleared. The core side keeps     The fabric side starts no slice
+            cleared. The core side keeps     The core side starts no slice
             running, and events raised       access until 8 ``hclk`` cycles after
-            meanwhile set their cause bits   release.
-            after the reset.
+            meanwhile set their cause bits   release, and a slice access cut off
+            after the reset.                 by the reset is carried out first.
 =========== ================================ =====================================
 
 After ``rst_n`` software brings the block up as follows.

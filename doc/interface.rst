@@ -445,7 +445,8 @@ own registers stay readable.
 
 ``hresetn`` alone. The core side keeps running with its configuration.
 ``ahb_hreadyout`` is 1 and ``ras_irq`` is 0. The cause register, mask and
-error log are cleared. Events that occur during the reset are held pending on
+error log are cleared. A slice access that the reset cut off is carried out
+once and not answered. Events that occur during the reset are held pending on
 the core side and set their cause bits after ``hresetn`` ends.
 
 No port accepts a transfer while the logic behind it is in reset. Each reset
@@ -470,8 +471,10 @@ Registers
 The AHB-Lite registers are 32 bits wide and are accessed by word. A transfer
 with ``ahb_hsize`` other than 2, an unaligned address or an unmapped address
 completes with ERROR, as does a slice access while the core side is in reset.
-Top registers answer with no wait state; a slice register takes 7 to 12
-``hclk`` wait states.
+Top registers answer with no wait state. A slice register takes 7 to 12
+``hclk`` wait states, and up to 13 in the first access after ``hresetn``. An
+access that ``hresetn`` cut off is still carried out once at the slice, and the
+first access after the reset waits for it, up to 12 wait states more.
 
 Top registers (``hclk`` domain):
 
@@ -554,8 +557,8 @@ scrub reads are in flight, so an interval below about 33 cycles gives two
 reads a round trip instead. A corrected way is written back repaired, raises
 an event of kind 5 and increments its region's 2-bit count for that way
 (saturating at 3). Only scrub reads add to the region counts, not lookups.
-When the walker enters a region at a new pass it first halves the region's
-counts. An uncorrectable way is handled as on a lookup, with event kind 1. A
+When the walker enters a region at a new pass, the region's counts are halved
+with the first of its reads to be decided, before any increment of the pass. An uncorrectable way is handled as on a lookup, with event kind 1. A
 block with nothing to repair ends in a release.
 
 Retirement. A way is retired by an uncorrectable decode, a write to

@@ -315,11 +315,14 @@ lookup rate is given under Sizes.
 
 Clock-domain crossings are the configuration bridge, the event transfer and
 the reset synchronizers. Each handshake signal crosses through ``sync_2ff``.
-The bridge uses toggles, and each side holds its toggle cleared while either
-domain is in reset. The core side reports that it is up 16 ``clk`` cycles
-after its reset ends, and the fabric side starts no access until 8 ``hclk``
-cycles after its own reset ends, so a toggle never crosses from a side that
-is still settling. An access that the core side never answers ends with ERROR
+The bridge uses toggles. Both are cleared while the core side is down, and
+the core side reports that it is up 16 ``clk`` cycles after its reset ends,
+so the fabric side has cleared its request before the link runs again. A
+fabric reset leaves both toggles as they are, because clearing the request
+would itself be a toggle that the core side could take for a new access. An
+access cut off by that reset is carried out once and its answer is ignored.
+The fabric side launches the first access as soon as it leaves reset, and the
+core side starts it once the fabric side has been up 8 ``hclk`` cycles. An access that the core side never answers ends with ERROR
 after 60 waiting cycles.
 Each crossing path is bounded by a maximum delay of one ``clk`` period, with
 the hold check removed, because the data is held stable for at least two
