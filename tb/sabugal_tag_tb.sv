@@ -342,6 +342,7 @@ module sabugal_tag_tb;
   int           single_flip_permille [8];
   int           double_flip_permille [8];
   int           hold_until [int];       // set key: earliest return cycle
+  int           return_delay [int];     // set key: cycles added to the next read's latency
   logic [255:0] inject_once [int];      // set key: flips for the next return
   logic [7:0]   fault_ways [int];       // region key: double error on every read
 
@@ -1075,6 +1076,102 @@ module sabugal_tag_tb;
     release_lookup(port, id);
   endfunction
 
+  // RESPONSE ORDER
+  // A slice decides its lookups at T2 in the order their tag data returns.
+  // While a case keeps scrub reads and retirements away, the return of a
+  // set's read belongs to the oldest lookup of that set not yet decided, and
+  // each slice's responses must leave in the order of those returns, across
+  // both ports. Two responses of one slice may leave in the same cycle.
+
+  bit order_watch = 1'b0;
+  int decision_order [8][$];            // port * 256 + id, oldest first
+  bit order_decided [2][256];
+  int order_checked = 0;                // responses checked against the order
+
+  function automatic void order_start();
+    for (int s = 0; s < 8; s++)
+      decision_order[s].delete();
+    for (int p = 0; p < 2; p++)
+      for (int id = 0; id < 256; id++)
+        order_decided[p][id] = 1'b0;
+    order_checked = 0;
+    order_watch = 1'b1;
+  endfunction
+
+  // The ports queue lookups ahead of the slices, so the order in which a
+  // slice takes two lookups of one set is not known here. The cases keep at
+  // most one lookup of a set in flight.
+  function automatic void order_return(int slice, int set, int read_cycle);
+    int port;
+    int id;
+    int found;
+    port = -1;
+    id = -1;
+    found = 0;
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 256; i++)
+        if (lookups[p][i].valid && !order_decided[p][i] && int'(lookups[p][i].slice) == slice
+            && int'(lookups[p][i].set) == set && int'(lookups[p][i].accept_cycle) < read_cycle) begin
+          port = p;
+          id = i;
+          found++;
+        end
+    if (found > 1)
+      fail($sformatf("response order: %0d lookups of slice %0d set %h in flight at once", found, slice, set));
+    if (port < 0)
+      return;
+    order_decided[port][id] = 1'b1;
+    decision_order[slice].push_back(256 * port + id);
+  endfunction
+
+  function automatic void order_take();
+    int taken [2];
+    for (int p = 0; p < 2; p++) begin
+      taken[p] = -1;
+      if (ha_rsp_valid[p] && ha_rsp_ready[p] && lookups[p][ha_rsp_id[p]].valid && order_decided[p][ha_rsp_id[p]])
+        taken[p] = 256 * p + int'(ha_rsp_id[p]);
+    end
+    for (int p = 0; p < 2; p++) begin
+      int slice;
+      int position;
+      if (taken[p] < 0)
+        continue;
+      slice = int'(lookups[p][taken[p] % 256].slice);
+      position = -1;
+      foreach (decision_order[slice][i])
+        if (position < 0 && decision_order[slice][i] == taken[p])
+          position = i;
+      for (int i = 0; i < position; i++)
+        if (decision_order[slice][i] != taken[1 - p])
+          fail($sformatf("slice %0d: the response of port %0d id %0d left ahead of port %0d id %0d, which was decided before it",
+                         slice, p, taken[p] % 256, decision_order[slice][i] / 256, decision_order[slice][i] % 256));
+      order_checked++;
+    end
+    for (int p = 0; p < 2; p++)
+      if (taken[p] >= 0) begin
+        int slice;
+        slice = int'(lookups[p][taken[p] % 256].slice);
+        foreach (decision_order[slice][i])
+          if (decision_order[slice][i] == taken[p]) begin
+            decision_order[slice].delete(i);
+            break;
+          end
+        order_decided[p][taken[p] % 256] = 1'b0;
+      end
+  endfunction
+
+  // Every decided lookup has been answered, and some were checked.
+  function automatic void order_stop(string name);
+    order_watch = 1'b0;
+    for (int s = 0; s < 8; s++)
+      if (decision_order[s].size() > 0)
+        fail($sformatf("%s: slice %0d has %0d decided lookups without a response", name, s, decision_order[s].size()));
+    if (order_checked == 0)
+      fail($sformatf("%s: no response was checked against the decision order", name));
+    else
+      $display("%s: %0d responses checked against the decision order", name, order_checked);
+  endfunction
+
   // MATCHING OF DECISIONS
 
   function automatic bit explains(response_t response, transaction_t t);
@@ -1343,6 +1440,8 @@ module sabugal_tag_tb;
           $display("TRACE %0d: return id %0d data %h", edge_count, id, tag_rsp_data[256 * slice +: 256]);
         reads_outstanding[slice]--;
         outstanding_set.delete(set_key(slice, int'(tag_reads[slice][id].set)));
+        if (order_watch)
+          order_return(slice, int'(tag_reads[slice][id].set), int'(tag_reads[slice][id].accept_cycle));
       end
     end
 
@@ -1439,6 +1538,10 @@ module sabugal_tag_tb;
       tag_reads[slice][id].due_cycle = edge_count + random_range(latency_low[slice], latency_high[slice]);
       if (hold_until.exists(key) && hold_until[key] > int'(tag_reads[slice][id].due_cycle))
         tag_reads[slice][id].due_cycle = hold_until[key];
+      if (return_delay.exists(key)) begin
+        tag_reads[slice][id].due_cycle += 32'(return_delay[key]);
+        return_delay.delete(key);
+      end
       outstanding_set[key] = id;
       last_read_set[slice] = set;
       reads_outstanding[slice]++;
@@ -1655,6 +1758,8 @@ module sabugal_tag_tb;
       end
 
       // responses
+      if (order_watch)
+        order_take();
       for (int p = 0; p < 2; p++) begin
         if (ha_rsp_valid[p]) begin
           logic [15:0] payload;
@@ -3242,6 +3347,9 @@ module sabugal_tag_tb;
     scrub_turn(1, 4, 1500);
     if (scrub_turn_behind_take == 0)
       fail("scrub turn: no scrub read was owed in the cycle its predecessor was taken with a lookup waiting");
+
+    response_order_held(1);
+    response_order_mixed(600);
   endtask
 
   // BACKING-MEMORY PATH
@@ -3463,6 +3571,77 @@ module sabugal_tag_tb;
       end
     join
     wait_idle(3000);
+  endtask
+
+  // RESPONSE ORDER ACROSS PORTS
+  // Two misses of one slice: the tag data of set 0a (port 1) returns one
+  // cycle ahead of that of set 0b (port 0), and port 1 keeps its ready low
+  // for 40 cycles from that return. The port 0 response must wait for the
+  // port 1 response to be taken.
+  task automatic response_order_held(input int slice);
+    int ids [2];
+    int due;
+    due = int'(edge_count) + 100;
+    hold_until[set_key(slice, 'h0a)] = due;
+    hold_until[set_key(slice, 'h0b)] = due + 1;
+    rsp_stall_until[1] = due + 40;
+    order_start();
+    ids[1] = send_lookup(1, slice, 'h0a, 23'(random32()), 1'b0);
+    ids[0] = send_lookup(0, slice, 'h0b, 23'(random32()), 1'b0);
+    while (int'(edge_count) < due + 2)
+      @(posedge clk);
+    if (decision_order[slice].size() != 2 || decision_order[slice][0] != 256 + ids[1] || decision_order[slice][1] != ids[0])
+      fail("response order: the tag data of sets 0a and 0b did not return one cycle apart in that order");
+    wait_outcome(0, ids[0]);
+    wait_outcome(1, ids[1]);
+    order_stop("response order with port 1 held");
+    hold_until.delete(set_key(slice, 'h0a));
+    hold_until.delete(set_key(slice, 'h0b));
+    wait_idle(500);
+  endtask
+
+  // Lookups of sets with none in flight, from one port.
+  task automatic order_traffic(input int port, input int first_set, input int cycles);
+    int stop;
+    traffic_running++;
+    stop = int'(edge_count) + cycles;
+    while (int'(edge_count) < stop) begin
+      @(posedge clk);
+      if (request_queue[port].size() < 6) begin
+        int slice;
+        int set;
+        slice = random_below(8);
+        set = first_set + random_below(32);
+        if (pending_on(slice, set) == 0)
+          void'(send_lookup(port, slice, set, choose_tag(slice, set, 60), chance(30)));
+      end
+    end
+    traffic_running--;
+  endtask
+
+  // Both ports keep every slice busy while their readies follow different
+  // patterns and stall in turn, and tag data returns out of order.
+  task automatic response_order_mixed(input int first_set);
+    for (int s = 0; s < 8; s++)
+      for (int set_index = 0; set_index < 32; set_index++)
+        preload(s, first_set + set_index, full_block(50));
+    set_latency(20, 90);
+    rsp_ready_percent[0] = 70;
+    rsp_ready_percent[1] = 90;
+    order_start();
+    fork
+      order_traffic(0, first_set, 1500);
+      order_traffic(1, first_set, 1500);
+      for (int round = 0; round < 10; round++) begin
+        wait_cycles(random_range(60, 140));
+        rsp_stall_until[round % 2] = int'(edge_count) + random_range(10, 50);
+      end
+    join
+    wait_idle(3000);
+    order_stop("response order with mixed readies");
+    rsp_ready_percent[0] = 100;
+    rsp_ready_percent[1] = 100;
+    set_latency(60, 60);
   endtask
 
   // CAUSE REGISTER
@@ -4772,6 +4951,71 @@ module sabugal_tag_tb;
     end
   endtask
 
+  // COUNT HALVING ON REGION ENTRY
+  // After a core reset, slice r walks from set 0 into region r (r = 1 to 3)
+  // at an interval of 4 with a tag latency of 3, over empty blocks. Way r of
+  // set r*512+1 holds one flipped bit, and the read of set r*512 returns 30
+  // cycles late, after that of r*512+1. The walker halves the region's counts
+  // as it enters the region, before that correction, so way r counts 1.
+  task automatic scrub_halving();
+    logic [31:0] data;
+    logic [7:0]  behind;
+    core_reset(20);
+    wait_core_out_of_reset();
+    initialize(8'b0000_1110, 0, 0, 8'h00);
+    blank_memory = 1'b1;
+    set_latency(3, 3);
+    set_injection(8'b0000_1110, 0, 0);
+    for (int s = 1; s < 4; s++) begin
+      logic [255:0] block;
+      for (int set = 1; set < s * 512 + 600; set++) begin
+        hbm_memory.delete(set_key(s, set));
+        inject_once.delete(set_key(s, set));
+        hold_until.delete(set_key(s, set));
+      end
+      block = full_block(30);
+      preload(s, s * 512 + 1, block);
+      hbm_memory[set_key(s, s * 512 + 1)] = block ^ way_flips(s, 7, -1);
+      return_delay[set_key(s, s * 512)] = 30;
+      corrected_blocks[s] = 0;
+      uncorrectable_reported[s] = 0;
+      slice_write(s, SCRUB_INTERVAL, 32'd4);
+      slice_write(s, CTRL, 32'h1);
+      scrub_slice[s] = 1'b1;
+    end
+    behind = 8'b0000_1110;
+    for (int tries = 0; tries < 40 && behind != 0; tries++) begin
+      wait_cycles(300);
+      for (int s = 1; s < 4; s++)
+        if (behind[s]) begin
+          slice_read(s, SCRUB_SET, data);
+          if (data[19:0] >= 20'(s * 512 + 16)) begin
+            slice_write(s, CTRL, 32'h0);
+            scrub_slice[s] = 1'b0;
+            behind[s] = 1'b0;
+          end
+        end
+    end
+    if (behind != 0)
+      fail($sformatf("count halving: the walkers of slices %b stopped short of their region", behind));
+    wait_idle(1000);
+    set_latency(60, 60);
+    blank_memory = 1'b0;
+    for (int s = 1; s < 4; s++) begin
+      int first;
+      int second;
+      first = set_key(s, s * 512);
+      second = set_key(s, s * 512 + 1);
+      if (!set_transactions.exists(first) || !set_transactions.exists(second))
+        fail($sformatf("count halving: slice %0d never read sets %h and %h", s, s * 512, s * 512 + 1));
+      else if (transactions[set_transactions[first][0]].return_cycle <= transactions[set_transactions[second][0]].return_cycle)
+        fail($sformatf("count halving: the read of set %h did not return after that of set %h", s * 512, s * 512 + 1));
+      slice_write(s, REGION_SELECT, 32'(s));
+      expect_slice_register(s, REGION_COUNTS, 32'hFFFF, 32'h1 << (2 * s));
+    end
+    check_counts(8'b0000_1110);
+  endtask
+
   task automatic test_corners();
     int drops;
 
@@ -4790,6 +5034,7 @@ module sabugal_tag_tb;
     retirement_burst(0, 170, 8, 1, 1, drops);
     retirement_during_initialization(0);
     reset_at_tag_write(8'b0100_0001);
+    scrub_halving();
   endtask
 
   // FULL SCRUB PASS
