@@ -115,3 +115,29 @@ compare-revisions:
 .PHONY: prove-mutant
 prove-mutant:
 	bash scripts/prove_mutant.sh requested_reset
+
+# REGISTER BRIDGE BENCH
+# The bridge alone, with one synchronizer input delayed in each run (none in
+# the run named equal), through hresetn alone and rst_n alone at every hclk
+# phase of the sweep. The runs cover both revisions, which share the bridge.
+
+bridge_bench_out = build/bridge_bench
+bridge_bench_runs = equal u_sync_fabric_up:600 u_sync_request:600 u_sync_fabric_up:50 u_sync_request:50 \
+	u_sync_acknowledge:600 u_sync_core_up:600
+
+.PHONY: bridge-bench
+bridge-bench:
+	mkdir -p $(bridge_bench_out)
+	verilator --binary --timing --timescale 1ns/1ps --top-module cfg_bridge_tb -Wno-fatal -Wno-lint -Wno-style \
+		-j 4 --Mdir $(bridge_bench_out)/obj -o bench tb/sync_2ff_skew.v rtl/reset_sync.v rtl/clock_gate.v \
+		tb/icg_model.v rtl/cfg_bridge.v tb/cfg_bridge_tb.sv > $(bridge_bench_out)/build.log 2>&1 \
+		|| (tail -n 20 $(bridge_bench_out)/build.log; exit 1)
+	status=0; \
+	for run in $(bridge_bench_runs); do \
+		delay=; [ $$run = equal ] || delay=+delay=$$run; \
+		log=$(bridge_bench_out)/$$(echo $$run | tr ':' '_').log; \
+		$(bridge_bench_out)/obj/bench $$delay > $$log 2>&1; \
+		echo "$$run: $$(grep -E 'BENCH (PASS|FAIL)' $$log || echo 'no verdict'), $$(grep -E 'scenarios failed' $$log || echo 'no count')"; \
+		grep -q 'BENCH PASS' $$log || status=1; \
+	done; \
+	exit $$status
