@@ -32,9 +32,9 @@ ci-final: final
 	test $$slice_status -eq 0 -a $$top_status -eq 0 -a $$bench_status -eq 0
 
 # The function checks of both revisions and the flow run side by side,
-# after the final revision's tree and the check of its generated
-# configurations.
-ci: model-test final
+# after the final revision's tree, the check of its generated
+# configurations and the register bridge bench.
+ci: model-test final bridge-bench
 	$(MAKE) --no-print-directory -j3 ci-function ci-early ci-final
 
 vectors:
