@@ -38,7 +38,7 @@ ran on the same top databases. Runs are listed in
 
 | target | limit | base | final | state |
 |---|---|---|---|---|
-| lookup rate, two saturated slices, scrub floor on (`bench_slice_lookups_per_us`) | at least 500 | 534.3 | 534.3; with a walk running 514.2 to 528.8 (runs/final-bench-1.rst) | met |
+| lookup rate, two saturated slices, scrub floor on (`bench_slice_lookups_per_us`) | at least 500 | 534.3 | 534.3; with a walk running 528.8 at seed 1 in CI's `make final-bench` (runs/final-bench-2.rst), 514.2 to 528.8 over seeds 1 to 4 by hand (runs/final-bench-1.rst) | met |
 | hit latency (`bench_hit_latency_cycles`) | at most 9 | 7 | 7 | met |
 | RTL coverage, slice run (lines, branches) | at least 90% | 99.3%, 98.1% | 99.3%, 98.2% | met |
 | mutants caught, slice (all, control) | as sign-off asks | 93.3%, 95.0%; with the bench of `81bceb7` 96.7%, 100% (`mutants-6`) | 93.3%, 95.0%; 93.3%, 100% in `clean-signoff-3` | met |
@@ -71,8 +71,31 @@ revision's flat insertion and skew, and fails on those four figures alone.
 
 ## Status
 
-Each level of each revision is signed off by the sign-off command, and
-each configuration passes it again with `--release`. The block still
+The RTL changed after the layout figures above. Three faults were mended
+in both revisions (`c7b2661`, `993fc39`, `e899494`): a slice's responses
+now leave in decision order across the two ports, a region's scrub counts
+are halved once on entry whatever order its reads are decided in, and
+`hresetn` alone no longer lets the configuration bridge send the last slice
+access again. Each has a bench case that fails on the RTL before the mend
+and passes after it (`1c7bcec`, `b2b8d1f`, and `make bridge-bench`). The
+figures in the table above, and the sign-off verdicts below, are of the
+RTL before these commits. The mended RTL is not yet signed off at every
+level:
+
+- `clean-signoff-7` (runs/clean-signoff-7.rst), a `make signoff` from a
+  fresh clone with the mended RTL, gave SIGNOFF PASS for the final slice
+  (30 passed, setup +18.8 ps, hold +9.9 ps, IR 0.63%). The base slice's
+  ECO stopped in the detailed router (DRT-1231, no access point for a scan
+  flop's SE pin that the ECO did not touch), so the base revision went no
+  further. The final top was in detailed route when this was written, and
+  no top has been judged with the mended RTL. The row `make_signoff` in
+  [signoff/pending](signoff/pending) holds this.
+- Those sign-off runs used the bench as it was before the three new cases,
+  which CI runs on every landing.
+
+The release below, made from the RTL before the mends, stands as it was
+recorded. Each level of each revision was signed off by the sign-off
+command, and each configuration passed it again with `--release`. The block still
 misses its flat clock and timing targets over both levels, so it is not
 signed off against every target.
 
@@ -92,6 +115,18 @@ manifest of every file and the run that made it (both written at
 
 Open:
 
+- The mended RTL's layout and sign-off at every level (above, and
+  runs/clean-signoff-7.rst). The base slice's ECO stop (DRT-1231) is not
+  yet explained. A trial that kept a free site beside each new cell failed
+  at the same pin and was not kept.
+- `make ci` is estimated at 21 to 25 minutes with the final revision's
+  bench (runs/final-bench-2.rst), over its 20-minute aim; CI runs
+  `final_workload` at seed 1 only.
+- Limits of the new cases: the cross-port order case takes a slice's
+  decision order from the order of its tag returns, which holds only with
+  scrub off, no retirement and one lookup per set in flight, as the case
+  keeps to. The bridge bench models a fixed delay at one synchronizer
+  input, not metastability.
 - Flat timing over both levels: insertion 628.7 ps (base) and 629.9 ps
   (final) at SS against 600, and skew 139.6 and 111.2 ps against 100. The
   trunk reaches the slice pins in 347 to 371 ps against its 280 ps budget;
@@ -188,6 +223,15 @@ Open:
 
 Closed in this work:
 
+- Three RTL faults mended in both revisions, each with a bench case that
+  fails before the mend (see the top of this section). The final
+  revision's bench, every case with `final_decay` and `final_workload`, runs
+  in `make ci` and in `make signoff` (`ae8f325`). The interface note now
+  covers the status of a miss, NO_WAY with a failing way, retired ways that
+  hold other lines, the reset values and REGION_WAYS writes of no way, the
+  event-to-interrupt bound (28 ns), an initialization start with lookups in
+  flight, when a register write takes effect, and the slice register wait
+  states after `hresetn`.
 - Router violations at the slice edges: the slice abstract leaves a 54 nm
   strip along each side edge unobstructed on M1 to M5, and the top's
   floorplan now blocks the strips (`120ee10`, doc/design_review.rst FP7).
@@ -215,7 +259,9 @@ Closed in this work:
 RTL freeze: the RTL in `rtl/` was frozen at commit `2bed0dc`. Two changes
 came after it, each for a reason from the review of the first full pass
 (doc/design_review.rst, FP3 and FP4): the scrub rate floor (`d4ee367`) and
-the arbiter's north-band stage (`ad4f40f`). The final revision's change is
+the arbiter's north-band stage (`ad4f40f`). Three fault mends came later
+(`c7b2661`, `993fc39`, `e899494`), in the RTL and in the final revision's
+patch alike. The final revision's change is
 `eco/predictive_retirement.patch`.
 
 ## Layout of the repository
@@ -246,12 +292,13 @@ off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes): model tests, function checks of both levels, the slice flow through global placement with its constraint and floorplan checks, early constraint checks of both levels |
+| `make ci` | the test command (estimated at 21 to 25 minutes, over the 20 that CI aims at, row `ci_time` in signoff/pending): model tests, the register bridge bench, function checks of both levels and both revisions (`ci-final` runs the final revision's bench, every case), the slice flow through global placement with its constraint and floorplan checks, early constraint checks of both levels |
 | `make place` | both levels through detailed placement, with the slice views for the top |
 | `make route` | both levels to GDS (`REVISION=base` or `final`), each routed database mended by the threshold-voltage ECO and the hold, slew, capacitance, setup and clock-leaf ECO (up to four rounds, while the report shows a repair left to do, and a last swap round at the top); the slice's views from its final database |
 | `make signoff` | both revisions of both levels from a clean checkout to GDS, `signoff run` on each configuration, the hand-off views, the own checks, the revision comparison and a summary (hours, outside CI); the revisions run side by side, and the slice's sign-off while the top is built, but take turns at the top's router for memory |
 | `make final` | the final revision's tree in build/final (`eco/apply.sh`) and the check of its generated sign-off configurations |
-| `make final-bench`, `make final-model` | the final revision's directed cases one by one, and its reference model and Murphi pipeline model |
+| `make final-bench`, `make final-model` | the final revision's directed cases one by one, `final_decay` and `final_workload` among them (in CI and in `make signoff`; the rate goes to build/final/bench.txt), and its reference model and Murphi pipeline model |
+| `make bridge-bench` | the configuration bridge alone, with one synchronizer input delayed in each run, through each reset alone at every phase of a sweep (in CI) |
 | `make views` | the hand-off views of both revisions (`views.mk`): GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, and a manifest |
 | `make check-floorplan`, `make check-trunk`, `make vt-share`, `make scan-shift`, `make flat-timing`, `make reset-xcheck`, `make compare-revisions` | the project's own checks |
 | `make power-sources`, `make ir-estimate` | the top's supply feed points, and its grid's drop at floorplan with the slices' power |
