@@ -220,6 +220,14 @@ Open:
   full slice 0 while the ports were held behind a full slice 4, as the
   interface specifies, and the replay-order check now owes a replay at
   each of slice 4's 40 entries.
+- Mutants with the mended RTL and the new cases (`make ci-function` at
+  `b31ef6b`, this host): both levels pass the mutant bars, and control
+  mutants are all caught. Three survive and stay listed. Slice survivor 7
+  is the one proved equal to the RTL. Top survivor 23 is the kind 6 decode
+  in `u_event_sync` that was survivor 22 above. Slice survivor 1 is new: it
+  inverts the reset condition of the walker's `halve_owed`, so counts are
+  never halved, which shows only when a region is entered at a second pass
+  with counts in it (4.3 million cycles at the pins).
 
 Closed in this work:
 
