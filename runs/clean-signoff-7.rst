@@ -25,7 +25,7 @@ step               base                             final
 slice route        22:29, 0 violations              22:29, 0 violations
 slice ECO          failed, DRT-1231 (below)         passed
 slice sign-off     not run                          SIGNOFF PASS, 30 passed
-top                not run                          detailed route running at 23:56
+top                not run                          detailed route stopped at 00:01
 ================== ================================ ================================
 
 Final slice sign-off, against clean-signoff-5 (the RTL before the mends):
@@ -74,16 +74,44 @@ order of the router's threads. What was read:
   whose access point is found by pin access but not by the routing that
   follows.
 
-A trial run that kept one free site beside every new and resized cell in
-the ECO's legalization failed at the same pin, so that change was not
-kept. The cause is not found, and the base revision's layout and sign-off
-did not run in this build folder. Neither did the final top's ECO, which
-uses the same script.
+Three trials on copies of the database, each with the ECO script run by
+the flow's ``run`` target at eight threads:
+
+========================================== ====================================
+trial                                      result
+========================================== ====================================
+one free site beside every new and resized DRT-1231 at the same pin
+cell in the ECO's legalization
+the ECO on the routed database without the DRT-1231 at the same pin (185, then
+threshold-voltage swaps                    21 violations before it)
+``detailed_route -no_pin_access``, which   DRT-0218, a guide not connected for
+takes the access points stored in the      ``net13812``, a net of a new buffer
+database
+========================================== ====================================
+
+So neither the swaps nor the new cells' places cause it. What is left is
+that the ECO's pin access runs on a routed database, where the other nets'
+wires stand, while the detailed route's ran before any wire was drawn. That
+is not shown. None of the trials was kept. A fallback for the next run is
+to route the slice again from its global route when the ECO's router stops,
+which costs about an hour. The base revision's layout and sign-off did not
+run in this build folder, and the final top's run was stopped in its
+detailed route at 00:01 to give the trials memory, so no top ECO ran.
+
+Function checks with the new cases
+----------------------------------
+
+On ``ee90c27`` (the mended RTL with the three new cases), outside this build
+folder: ``make ci-function`` passed bench, coverage and mutants at both
+levels. The survivors are slice 1 (the reset of the walker's
+``halve_owed`` inverted, seen only at a region's second pass), slice 7 (proved
+equal to the RTL) and top 23 (the kind 6 decode, as before). ``make
+ci-final`` passed the bench of both final configurations (15 and 16 runs)
+and all ten final cases, with ``final_workload`` at 528.8 lookups per us.
+``make bridge-bench`` passed all seven runs.
 
 Not run
 -------
 
 The base slice's sign-off and views, both tops' sign-off, the own checks,
-the hand-off views and the revision comparison did not run before this
-work stopped. The final top's detailed route was still running when the
-figures above were written.
+the hand-off views and the revision comparison did not run.

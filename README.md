@@ -87,8 +87,9 @@ level:
   (30 passed, setup +18.8 ps, hold +9.9 ps, IR 0.63%). The base slice's
   ECO stopped in the detailed router (DRT-1231, no access point for a scan
   flop's SE pin that the ECO did not touch), so the base revision went no
-  further. The final top was in detailed route when this was written, and
-  no top has been judged with the mended RTL. The row `make_signoff` in
+  further. The final top's detailed route was stopped to give three
+  trials of the ECO memory, none of which passed, so no top has been
+  judged with the mended RTL. The row `make_signoff` in
   [signoff/pending](signoff/pending) holds this.
 - Those sign-off runs used the bench as it was before the three new cases,
   which CI runs on every landing.
@@ -117,8 +118,9 @@ Open:
 
 - The mended RTL's layout and sign-off at every level (above, and
   runs/clean-signoff-7.rst). The base slice's ECO stop (DRT-1231) is not
-  yet explained. A trial that kept a free site beside each new cell failed
-  at the same pin and was not kept.
+  yet explained. Trials without the threshold-voltage swaps and with a
+  free site beside each new cell stopped at the same pin, and one with the
+  stored access points stopped on a new buffer's net; none was kept.
 - `make ci` is estimated at 21 to 25 minutes with the final revision's
   bench (runs/final-bench-2.rst), over its 20-minute aim; CI runs
   `final_workload` at seed 1 only.
