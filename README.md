@@ -38,7 +38,7 @@ ran on the same top databases. Runs are listed in
 
 | target | limit | base | final | state |
 |---|---|---|---|---|
-| lookup rate, two saturated slices, scrub floor on (`bench_slice_lookups_per_us`) | at least 500 | 534.3 | 534.3; with a walk running 528.8 at seed 1 in CI's `make final-bench` (runs/final-bench-2.rst), 514.2 to 528.8 over seeds 1 to 4 by hand (runs/final-bench-1.rst) | met |
+| lookup rate, two saturated slices, scrub floor on (`bench_slice_lookups_per_us`) | at least 500 | 534.3 | 534.3; with a walk running 528.8 at seed 1 in CI's `make final-bench` (runs/final-bench-2.rst at `ae8f325`, and the same with the mended RTL at `ee90c27`, runs/clean-signoff-7.rst), 514.2 to 528.8 over seeds 1 to 4 by hand (runs/final-bench-1.rst) | met |
 | hit latency (`bench_hit_latency_cycles`) | at most 9 | 7 | 7 | met |
 | RTL coverage, slice run (lines, branches) | at least 90% | 99.3%, 98.1% | 99.3%, 98.2% | met |
 | mutants caught, slice (all, control) | as sign-off asks | 93.3%, 95.0%; with the bench of `81bceb7` 96.7%, 100% (`mutants-6`) | 93.3%, 95.0%; 93.3%, 100% in `clean-signoff-3` | met |
