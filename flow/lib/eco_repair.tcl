@@ -380,23 +380,7 @@ if {$added == 0 && $resized == 0 && $moved == 0 && [dict size $changed] == 0 && 
 }
 
 global_route -end_incremental
-# On a routed database the router can stop on a pin that the ECO did not
-# touch, finding no access point for it (DRT-1231 on a scan flop's SE pin in
-# the base slice, clean-signoff-7), although the detailed route reached it.
-# Every signal net then loses its wires and the level is routed again from
-# its guides, as in the detailed route.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 30 -verbose 1} message]} {
-    if {![string match "*DRT-1231*" $message]} {
-        error $message
-    }
-    utl::warn FLW 967 "ECO route stopped ($message), every signal net is routed again."
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 64 -verbose 1
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 30 -verbose 1
 
 # CLEAN-UP ROUNDS
 # Where the router leaves violations, the nets that it names lose their
