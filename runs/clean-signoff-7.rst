@@ -89,12 +89,20 @@ takes the access points stored in the      ``net13812``, a net of a new buffer
 database
 ========================================== ====================================
 
+A fourth trial caught the error and then took the wires off every signal
+net and routed the whole slice again from the ECO's guides, with 64
+iterations as in the detailed route. That route got past the pin, so the
+pin can be reached when no wire stands, but it stopped at 21 violations
+(15,473 after its first iteration, 2,381 after the second), and its first
+clean-up round routed the same 13 nets again (three clock nets among them)
+and came back to 21. The second round was still running when this was
+written. The main detailed route of the same slice had ended with none.
+
 So neither the swaps nor the new cells' places cause it. What is left is
 that the ECO's pin access runs on a routed database, where the other nets'
 wires stand, while the detailed route's ran before any wire was drawn. That
-is not shown. None of the trials was kept. A fallback for the next run is
-to route the slice again from its global route when the ECO's router stops,
-which costs about an hour. The base revision's layout and sign-off did not
+is supported by the fourth trial but not shown. None of the trials was
+kept. The base revision's layout and sign-off did not
 run in this build folder, and the final top's run was stopped in its
 detailed route at 00:01 to give the trials memory, so no top ECO ran.
 

@@ -120,7 +120,9 @@ Open:
   runs/clean-signoff-7.rst). The base slice's ECO stop (DRT-1231) is not
   yet explained. Trials without the threshold-voltage swaps and with a
   free site beside each new cell stopped at the same pin, and one with the
-  stored access points stopped on a new buffer's net; none was kept.
+  stored access points stopped on a new buffer's net. Routing every signal
+  net again after the stop got past the pin but ended with 21 router
+  violations. None was kept.
 - `make ci` is estimated at 21 to 25 minutes with the final revision's
   bench (runs/final-bench-2.rst), over its 20-minute aim; CI runs
   `final_workload` at seed 1 only.
