@@ -68,4 +68,4 @@ clean-signoff-5,2026-12-23,5de493d,both levels and revisions,make signoff from a
 clean-signoff-5b,2026-12-24,6477aea,top (both revisions),continuation of clean-signoff-5's build folder from the tops' placed databases (not a clean run; final top's route restarted after a kernel kill for memory and its sign-off run by hand): base top SIGNOFF PASS with 30 passed (clock slew 45.5 ps; IR 1.53%); final top SIGNOFF PASS with 31 passed (IR 1.54%); both tops routed with 0 violations,14.8,0.0,14.3,0,0,176084,78.3,23751
 clean-signoff-6,2026-12-24,6477aea,both levels and revisions,make signoff from a fresh clone at the lowest priority beside clean-signoff-5b: both slices' detailed routes killed by the kernel for memory (17.4 GB each); started again at 86500e8 from the slices' detailed route, no result yet,-,-,-,-,-,-,-,-
 final-bench-2,2026-12-24,ae8f325,both levels (final),make ci-final on four cores: sign-off lock design and bench on both final configurations pass (730 s and 742 s); make final-bench passes all ten final cases in 756 s with final_workload at 528.8 lookups per us with a walk running (seed 1),-,-,-,-,-,-,-,-
-clean-signoff-7,2026-12-24,ee90c27,both levels and revisions,make signoff from a fresh clone after the three RTL mends (RTL equal to ee90c27 but two comments): both slices routed with 0 violations in 72 min; final slice SIGNOFF PASS with 30 passed (setup +18.8 ps; hold +9.9 ps; IR 0.63%); base slice ECO stopped on DRT-1231 at a scan flop SE pin so the base revision went no further; final top detailed route stopped at 00:01 to give three ECO trials memory,18.8,0.0,9.9,0,0,16418,57.6,48607
+clean-signoff-7,2026-12-24,ee90c27,both levels and revisions,make signoff from a fresh clone after the three RTL mends (RTL equal to ee90c27 but two comments): both slices routed with 0 violations in 72 min; final slice SIGNOFF PASS with 30 passed (setup +18.8 ps; hold +9.9 ps; IR 0.63%); base slice ECO stopped on DRT-1231 at a scan flop SE pin so the base revision went no further; final top detailed route stopped at 00:01 to give the ECO trials memory,18.8,0.0,9.9,0,0,16418,57.6,48607

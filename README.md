@@ -87,7 +87,7 @@ level:
   (30 passed, setup +18.8 ps, hold +9.9 ps, IR 0.63%). The base slice's
   ECO stopped in the detailed router (DRT-1231, no access point for a scan
   flop's SE pin that the ECO did not touch), so the base revision went no
-  further. The final top's detailed route was stopped to give three
+  further. The final top's detailed route was stopped to give the
   trials of the ECO memory, none of which passed, so no top has been
   judged with the mended RTL. The row `make_signoff` in
   [signoff/pending](signoff/pending) holds this.
