@@ -43,6 +43,68 @@ if {[file exists $::env(BLOCK_DIR)/slice_edges.tcl]} {
     set strips_blocked [block_slice_edges]
 }
 
+# A swap between threshold-voltage flavours of one cell keeps its
+# footprint and pins, so the cell stays where it is and keeps its wires.
+proc twin_masters {a b} {
+    set flavour {_ASAP7_75t_(L|R|SL)$}
+    return [expr {[regsub $flavour [$a getName] {}] eq [regsub $flavour [$b getName] {}]
+        && [$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]}]
+}
+
+# SLEW SWAPS
+# A logic cell that drives a load over the slew limit first takes its SLVT
+# twin. The swap keeps the cell's footprint, pins and wires, so repair below
+# inserts buffers, which must be routed, only where the swaps are not enough.
+# The swaps come before the incremental global routing session: in the
+# trial with the swap inside it, four nets lost their wires and had to be
+# routed again.
+# In clean-signoff-7 the base slice's ECO inserted 15 buffers on nine nets
+# for 2.8 ps of slew over the limit, and routing them again stopped the
+# detailed router on DRT-1231 at a pin that the ECO had not touched.
+proc slew_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isSequential]
+                || [[[sta::sta_to_db_pin $driver] getNet] getSigType] eq "CLOCK"} {
+                continue
+            }
+            dict set drivers [$inst getName] $inst
+        }
+    }
+    return [dict values $drivers]
+}
+set slew_swaps 0
+for {set round 1} {$round <= 2} {incr round} {
+    set round_swaps 0
+    foreach inst [slew_drivers] {
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+            continue
+        }
+        set twin [[ord::get_db] findMaster ${stem}SL]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr round_swaps
+        }
+    }
+    utl::info FLW 971 "Slew swaps, round $round: $round_swaps drivers took their SLVT twin."
+    incr slew_swaps $round_swaps
+    if {$round_swaps == 0} {
+        break
+    }
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -268,8 +330,22 @@ if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
 # REPAIR
 set_dont_touch [get_nets -quiet -hierarchical clktrunk_*]
 # New nets carry no extracted parasitics, so the new buffers are sized
-# without their wires (EST-0027); the margins leave room for them.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+# without their wires (EST-0027); the margins leave room for them. The
+# margins also make repair buffer nets within them of the limits, so repair
+# runs only where a violation is left: in the trial of the swaps above on
+# clean-signoff-7's base slice, one swap cleared its three slew violations,
+# and repair would still have inserted 13 buffers for eight nets within
+# the margin.
+# (sta::max_fanout_violation_count stopped the trial with signal 11, so the
+# violators are counted in the report.)
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set drv_left [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+if {$drv_left > 0} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+} else {
+    utl::info FLW 972 "No slew, capacitance or fanout violation is left, so repair_design does not run."
+}
 # Setup misses that the threshold-voltage swaps could not mend are sized
 # here where the level asks for it (the final top, whose slices' views
 # changed after its placement).
@@ -288,7 +364,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $before $name]} {
         continue
     }
-    if {[lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+    if {[twin_masters [lindex [dict get $before $name] 0] [$inst getMaster]]} {
         $inst setPlacementStatus LOCKED
     } elseif {[$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
@@ -311,25 +387,30 @@ check_placement -verbose
 
 # REROUTE
 # Nets that gained or lost a pin, or touch a new, resized or moved cell,
-# lose their wires and are routed again.
+# lose their wires and are routed again. A cell that only took another
+# threshold-voltage flavour keeps its wires.
 set changed [dict create]
 foreach name [dict keys $detoured] {
     dict set changed $name [$block findNet $name]
 }
 set added 0
 set resized 0
+set swapped 0
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
         incr added
-    } elseif {[lindex [dict get $before $name] 0] ne [$inst getMaster]} {
+    } elseif {[lindex [dict get $before $name] 0] ne [$inst getMaster]
+              && ![twin_masters [lindex [dict get $before $name] 0] [$inst getMaster]]} {
         incr resized
     } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
         incr moved
+    } elseif {[lindex [dict get $before $name] 0] ne [$inst getMaster]} {
+        incr swapped
     }
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [$inst getMaster] ||
-        [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation] ||
+        ![twin_masters [lindex [dict get $before $name] 0] [$inst getMaster]]} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -366,13 +447,13 @@ foreach net [dict values $changed] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-utl::info FLW 960 "ECO added $added cells, resized $resized and moved $moved, [dict size $changed] nets to route again."
+utl::info FLW 960 "ECO added $added cells, resized $resized, swapped $swapped and moved $moved, [dict size $changed] nets to route again."
 
 # A round that changes nothing leaves the database as it was, and the rounds
 # after it would find the same, so make stops the rounds there.
 set idle_file $::env(RESULTS_DIR)/eco_repair.idle
 file delete -force $idle_file
-if {$added == 0 && $resized == 0 && $moved == 0 && [dict size $changed] == 0 && $strips_blocked == 0} {
+if {$added == 0 && $resized == 0 && $swapped == 0 && $moved == 0 && [dict size $changed] == 0 && $strips_blocked == 0} {
     global_route -end_incremental
     close [open $idle_file w]
     utl::info FLW 966 "ECO changed nothing, the database is not written again."
@@ -380,7 +461,17 @@ if {$added == 0 && $resized == 0 && $moved == 0 && [dict size $changed] == 0 && 
 }
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 30 -verbose 1
+# Swaps alone keep every wire, and the detailed router does not run.
+file delete -force $::env(REPORTS_DIR)/eco_repair_drc.rpt
+set route_needed [expr {[dict size $changed] > 0 || $strips_blocked > 0}]
+if {!$route_needed} {
+    utl::info FLW 973 "No net to route again; the detailed router does not run."
+} else {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 30 -verbose 1
+    if {![file exists $::env(REPORTS_DIR)/eco_repair_drc.rpt]} {
+        error "The detailed router wrote no violation report."
+    }
+}
 
 # CLEAN-UP ROUNDS
 # Where the router leaves violations, the nets that it names lose their
@@ -407,7 +498,8 @@ proc drc_nets {file} {
 # again inside the session, so that the global router gives them new
 # guides.
 set routed_before {}
-for {set round 1} {$round <= 2} {incr round} {
+set rounds [expr {[file exists $::env(REPORTS_DIR)/eco_repair_drc.rpt] ? 2 : 0}]
+for {set round 1} {$round <= $rounds} {incr round} {
     set names [drc_nets $::env(REPORTS_DIR)/eco_repair_drc.rpt]
     set nets {}
     foreach name $names {
