@@ -34,7 +34,7 @@ ci-final: final
 # The function checks of both revisions and the flow run side by side,
 # after the final revision's tree, the check of its generated
 # configurations and the register bridge bench.
-ci: model-test final bridge-bench
+ci: model-test final bridge-bench walker-bench
 	$(MAKE) --no-print-directory -j3 ci-function ci-early ci-final
 
 vectors:
@@ -153,3 +153,28 @@ bridge-bench:
 		grep -q 'BENCH PASS' $$log || status=1; \
 	done; \
 	exit $$status
+
+# WALKER PRESET BENCH
+# +test=scrub_wrap moves each walker to the end of its pass from inside the
+# slice, so it needs a build of its own with WALKER_PRESET and stays out of
+# the sign-off bench. It reaches the kind 6 event and a region's second pass
+# in a few thousand cycles instead of 4.3 million. WALKER_RTL names another
+# RTL folder, for a copy that carries a fault.
+
+WALKER_RTL ?= rtl
+walker_bench_out ?= build/walker_bench
+walker_rtl = $(patsubst rtl/%,$(WALKER_RTL)/%,$(shell python3 -c "import json; print(' '.join(json.load(open('designs/sabugal_tag.json'))['files']))"))
+
+.PHONY: walker-bench
+walker-bench:
+	mkdir -p $(walker_bench_out)
+	verilator --timing --timescale 1ns/1ps --cc --main --exe --top-module sabugal_tag_tb +define+WALKER_PRESET \
+		--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+		--output-groups 4 --output-split-cfuncs 1000 --Mdir $(walker_bench_out)/obj -o bench \
+		tb/sram_models.v tb/icg_model.v $(walker_rtl) tb/tag_ref_pkg.sv tb/sabugal_tag_tb.sv \
+		> $(walker_bench_out)/build.log 2>&1 || (tail -n 20 $(walker_bench_out)/build.log; exit 1)
+	$(MAKE) -s -C $(walker_bench_out)/obj -f Vsabugal_tag_tb.mk -j4 OPT_FAST=-O0 OPT_GLOBAL=-O0 \
+		>> $(walker_bench_out)/build.log 2>&1 || (tail -n 20 $(walker_bench_out)/build.log; exit 1)
+	$(walker_bench_out)/obj/bench +test=scrub_wrap +seed=1 > $(walker_bench_out)/scrub_wrap.log 2>&1; \
+	echo "scrub_wrap: $$(grep -E 'BENCH (PASS|FAIL)' $(walker_bench_out)/scrub_wrap.log || echo 'no verdict')"; \
+	grep -q 'BENCH PASS' $(walker_bench_out)/scrub_wrap.log
