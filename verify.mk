@@ -33,7 +33,7 @@ ci-final: final
 
 # The function checks of both revisions and the flow run side by side,
 # after the final revision's tree, the check of its generated
-# configurations and the register bridge bench.
+# configurations, the register bridge bench and the walker preset bench.
 ci: model-test final bridge-bench walker-bench
 	$(MAKE) --no-print-directory -j3 ci-function ci-early ci-final
 
