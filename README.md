@@ -123,9 +123,7 @@ Open:
   stored access points stopped on a new buffer's net. Routing every signal
   net again after the stop got past the pin but ended with 21 router
   violations. None was kept.
-- `make ci` is estimated at 21 to 25 minutes with the final revision's
-  bench (runs/final-bench-2.rst), over its 20-minute aim; CI runs
-  `final_workload` at seed 1 only.
+- CI runs `final_workload` at seed 1 only.
 - Limits of the new cases: the cross-port order case takes a slice's
   decision order from the order of its tag returns, which holds only with
   scrub off, no retirement and one lookup per set in flight, as the case
@@ -232,6 +230,12 @@ Open:
   inverts the reset condition of the walker's `halve_owed`, so counts are
   never halved, which shows only when a region is entered at a second pass
   with counts in it (4.3 million cycles at the pins).
+- Slice survivor 1 and top survivor 23 are both caught by
+  `+test=scrub_wrap`, which moves each walker to the end of its pass from
+  inside the slice. `make walker-bench` builds and runs it, in `make ci`,
+  and fails on hand copies of the RTL that carry either fault
+  (runs/walker-bench-1.rst). The sign-off command's mutant check runs only
+  the regular runs, so it still counts both as survivors.
 
 Closed in this work:
 
@@ -304,13 +308,14 @@ off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (estimated at 21 to 25 minutes, over the 20 that CI aims at, row `ci_time` in signoff/pending): model tests, the register bridge bench, function checks of both levels and both revisions (`ci-final` runs the final revision's bench, every case), the slice flow through global placement with its constraint and floorplan checks, early constraint checks of both levels |
+| `make ci` | the test command (952 s in CI at `8a186bc`, before the walker preset bench, which takes 91 s here, was added): model tests, the register bridge bench, the walker preset bench, function checks of both levels and both revisions (`ci-final` runs the final revision's bench, every case), the slice flow through global placement with its constraint and floorplan checks, early constraint checks of both levels |
 | `make place` | both levels through detailed placement, with the slice views for the top |
 | `make route` | both levels to GDS (`REVISION=base` or `final`), each routed database mended by the threshold-voltage ECO and the hold, slew, capacitance, setup and clock-leaf ECO (up to four rounds, while the report shows a repair left to do, and a last swap round at the top); the slice's views from its final database |
 | `make signoff` | both revisions of both levels from a clean checkout to GDS, `signoff run` on each configuration, the hand-off views, the own checks, the revision comparison and a summary (hours, outside CI); the revisions run side by side, and the slice's sign-off while the top is built, but take turns at the top's router for memory |
 | `make final` | the final revision's tree in build/final (`eco/apply.sh`) and the check of its generated sign-off configurations |
 | `make final-bench`, `make final-model` | the final revision's directed cases one by one, `final_decay` and `final_workload` among them (in CI and in `make signoff`; the rate goes to build/final/bench.txt), and its reference model and Murphi pipeline model |
 | `make bridge-bench` | the configuration bridge alone, with one synchronizer input delayed in each run, through each reset alone at every phase of a sweep (in CI) |
+| `make walker-bench` | `+test=scrub_wrap` on a build that can move each walker to the end of its pass, for the kind 6 event and a region's second pass (in CI) |
 | `make views` | the hand-off views of both revisions (`views.mk`): GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF, SDC of each mode, and a manifest |
 | `make check-floorplan`, `make check-trunk`, `make vt-share`, `make scan-shift`, `make flat-timing`, `make reset-xcheck`, `make compare-revisions` | the project's own checks |
 | `make power-sources`, `make ir-estimate` | the top's supply feed points, and its grid's drop at floorplan with the slices' power |
