@@ -82,17 +82,27 @@ figures in the table above, and the sign-off verdicts below, are of the
 RTL before these commits. The mended RTL is not yet signed off at every
 level:
 
-- `clean-signoff-7` (runs/clean-signoff-7.rst), a `make signoff` from a
-  fresh clone with the mended RTL, gave SIGNOFF PASS for the final slice
-  (30 passed, setup +18.8 ps, hold +9.9 ps, IR 0.63%). The base slice's
-  ECO stopped in the detailed router (DRT-1231, no access point for a scan
-  flop's SE pin that the ECO did not touch), so the base revision went no
-  further. The final top's detailed route was stopped to give the
-  trials of the ECO memory, none of which passed, so no top has been
-  judged with the mended RTL. The row `make_signoff` in
-  [signoff/pending](signoff/pending) holds this.
-- Those sign-off runs used the bench as it was before the three new cases,
-  which CI runs on every landing.
+- `clean-signoff-8` (runs/clean-signoff-8.rst), a `make signoff` from a
+  fresh clone at `ca268a6` with the mended RTL and the new bench cases,
+  gave SIGNOFF PASS for both slices. Base: 29 passed, setup +14.9 ps,
+  hold +9.1 ps, IR 0.80%, 36.64 mW. Final: 30 passed, setup +18.8 ps,
+  hold +9.9 ps, IR 0.63%, 36.62 mW. Both tops
+  routed, the final with no router violation and the base with one short
+  that its ECO routes again. When this was written (at `ca268a6` plus
+  documents), the final top had ended its ECO with no router violation
+  after one round and its sign-off was running, and the base top was in
+  its first ECO round. No top has a verdict with the mended RTL yet, and
+  the own checks, hand-off views and revision comparison have not run, so
+  the row `make_signoff` in [signoff/pending](signoff/pending) stays.
+- The base slice's ECO had stopped in the detailed router in
+  `clean-signoff-7` (DRT-1231, no access point for a scan flop's SE pin
+  that the ECO did not touch), after inserting 15 buffers for three slew
+  violations of at most 2.8 ps. From `ca268a6` a slew violator's driver
+  first takes its SLVT twin and keeps its wires, `repair_design` runs only
+  where a violation is left, and a round of swaps alone does not route.
+  One swap cleared the three violations, and the ECO routed nothing. The
+  cause of the stop is not known, so an ECO that must route new cells
+  could meet it again.
 
 The release below, made from the RTL before the mends, stands as it was
 recorded. Each level of each revision was signed off by the sign-off
@@ -116,13 +126,11 @@ manifest of every file and the run that made it (both written at
 
 Open:
 
-- The mended RTL's layout and sign-off at every level (above, and
-  runs/clean-signoff-7.rst). The base slice's ECO stop (DRT-1231) is not
-  yet explained. Trials without the threshold-voltage swaps and with a
-  free site beside each new cell stopped at the same pin, and one with the
-  stored access points stopped on a new buffer's net. Routing every signal
-  net again after the stop got past the pin but ended with 21 router
-  violations. None was kept.
+- The mended RTL's sign-off at the top of both revisions, the own checks,
+  the hand-off views and the revision comparison (`clean-signoff-8`, in
+  progress).
+- The base slice ECO's stop on DRT-1231 in `clean-signoff-7` is avoided,
+  not explained (runs/clean-signoff-7.rst lists the trials).
 - CI runs `final_workload` at seed 1 only.
 - Limits of the new cases: the cross-port order case takes a slice's
   decision order from the order of its tag returns, which holds only with
