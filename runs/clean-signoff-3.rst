@@ -201,7 +201,7 @@ The revision comparison passes on outline, pins, pin order and slice
 placement at both levels and fails on the final's missing flat timing.
 
 The final revision's top sign-off, views and flat timing did not run, so
-issue closure needs another clean run.
+the block needs another clean run before it is signed off.
 
 Trials after the run
 --------------------
