@@ -43,8 +43,8 @@ slice route        0 violations                     0 violations
 slice ECO          1 slew swap, nothing routed      no change
 slice sign-off     SIGNOFF PASS, 29 passed          SIGNOFF PASS, 30 passed
 top route          1 violation (a short at M6)      0 violations
-top ECO            round 1 running at 07:05         1 round, 0 router violations
-top sign-off       not reached at 07:05             running at 07:05
+top ECO            stopped on DRT-1231 (below)      1 round, 0 router violations
+top sign-off       not run                          SIGNOFF FAIL on clocks (below)
 ================== ================================ ================================
 
 Both slice ECOs read the same violations as in clean-signoff-7, so the
@@ -80,7 +80,7 @@ The final top's detailed route took 25 iterations and about 78 minutes
 and ended with no violation. The base top's took 19 iterations after it,
 as the revisions take turns at the router, and ended with one short on M6
 at the slice edge (``tag_rsp_data_1306_slice`` against the slice's
-obstruction), which the ECO's clean-up rounds route again.
+obstruction), which the ECO's clean-up rounds would have routed again.
 
 The final top's ECO round took the new swaps for 5 drivers, then inserted
 20 buffers for slew and 119 for hold, and its route ended with no
@@ -89,14 +89,40 @@ violation. After the last swap round the flow's report read setup
 inserted 38 slew and 87 hold buffers (130 cells with the clock-leaf
 buffers).
 
-Not run or not judged
----------------------
+The base top's ECO stopped in its detailed router, in the third
+iteration, on the same error as the base slice in clean-signoff-7, again
+at a scan pin of a flop that the ECO had not touched:
 
-This record was written while the run went on. At 07:05 neither top had
-a verdict, and the own checks, the hand-off views, the revision comparison
-and the summary had not run. The figures above are from the flow's logs,
-not from sign-off, for the tops.
+.. code-block:: text
 
-The DRT-1231 stop itself is still not explained. It was avoided here
-because the base slice's ECO no longer routes; an ECO that has to route
-new cells on a slice could meet it again.
+   [INFO FLW-0960] ECO added 130 cells, resized 7, swapped 34 and moved 0, 274 nets to route again.
+   [ERROR DRT-1231] Pin gen_request\[6\].u_req_arbiter.u_stage.spare_data_reg\[22\]$_DFFE_PP_/SI does not have access point
+   Error: eco_repair.tcl, 474 DRT-1231
+
+So the base revision's sign-off ends at its build step. Avoiding the route
+was enough for the slice, whose only repair was a swap, but not for the
+top, whose round must route 130 new cells. Both stops were at the SE or SI
+pin of a scan flop in the third iteration; nothing more of the cause was
+found.
+
+The final top's sign-off failed on one item of its clocks check:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 914 s
+           fail port_skew/func/SS/clk: 0.052388 ns (at most 0.05),
+           u_bm_arbiter.gen_hold[1].record_reg[2]$_DFF_P_/CLK at 0.5773, mean 0.5249; 1 of 383 port registers over
+
+That register hangs on the gated leaf
+``clknet_2_2__leaf_u_bm_arbiter.gen_hold[1].u_hold_gate.gated_clk`` (a
+BUFx24 driving 14 loads), not on a leaf that the ECO split. The release's
+final top read 22.8 ps of port skew.
+The rest of that sign-off run was still going when this was written.
+
+Not run
+-------
+
+The base top's sign-off, the own checks of both tops, the hand-off views,
+the revision comparison and the summary did not run. The tops' figures
+above are from the flow's logs unless a sign-off line is quoted.
+

@@ -86,23 +86,28 @@ level:
   fresh clone at `ca268a6` with the mended RTL and the new bench cases,
   gave SIGNOFF PASS for both slices. Base: 29 passed, setup +14.9 ps,
   hold +9.1 ps, IR 0.80%, 36.64 mW. Final: 30 passed, setup +18.8 ps,
-  hold +9.9 ps, IR 0.63%, 36.62 mW. Both tops
-  routed, the final with no router violation and the base with one short
-  that its ECO routes again. When this was written (at `ca268a6` plus
-  documents), the final top had ended its ECO with no router violation
-  after one round and its sign-off was running, and the base top was in
-  its first ECO round. No top has a verdict with the mended RTL yet, and
-  the own checks, hand-off views and revision comparison have not run, so
-  the row `make_signoff` in [signoff/pending](signoff/pending) stays.
+  hold +9.9 ps, IR 0.63%, 36.62 mW. The tops did not pass:
+  - Base top: routed with one short, then its ECO round, which must
+    route 130 new cells, stopped in the detailed router on DRT-1231 at
+    the SI pin of a scan flop that the ECO did not touch, so the base
+    revision's sign-off ends at its build step.
+  - Final top: routed with no violation, one ECO round with no router
+    violation, then SIGNOFF FAIL on one item of its clocks check, port
+    skew 52.4 ps against 50 at `u_bm_arbiter.gen_hold[1].record_reg[2]`
+    on a gated leaf of the tree (22.8 ps in the release).
+    The other checks of that run were still going when this was written.
+  - The own checks, the hand-off views and the revision comparison of the
+    mended RTL have not run to the end, so the row `make_signoff` in
+    [signoff/pending](signoff/pending) stays.
 - The base slice's ECO had stopped in the detailed router in
   `clean-signoff-7` (DRT-1231, no access point for a scan flop's SE pin
   that the ECO did not touch), after inserting 15 buffers for three slew
   violations of at most 2.8 ps. From `ca268a6` a slew violator's driver
   first takes its SLVT twin and keeps its wires, `repair_design` runs only
   where a violation is left, and a round of swaps alone does not route.
-  One swap cleared the three violations, and the ECO routed nothing. The
-  cause of the stop is not known, so an ECO that must route new cells
-  could meet it again.
+  One swap cleared the three violations, and the slice's ECO routed
+  nothing. The cause of the stop is not known, and the base top's ECO met
+  it again (above).
 
 The release below, made from the RTL before the mends, stands as it was
 recorded. Each level of each revision was signed off by the sign-off
@@ -127,10 +132,14 @@ manifest of every file and the run that made it (both written at
 Open:
 
 - The mended RTL's sign-off at the top of both revisions, the own checks,
-  the hand-off views and the revision comparison (`clean-signoff-8`, in
-  progress).
-- The base slice ECO's stop on DRT-1231 in `clean-signoff-7` is avoided,
-  not explained (runs/clean-signoff-7.rst lists the trials).
+  the hand-off views and the revision comparison (`clean-signoff-8`
+  reached neither top's SIGNOFF PASS, see above).
+- The ECO's stop on DRT-1231 (base slice in `clean-signoff-7`, base top
+  in `clean-signoff-8`), each time at the SE or SI pin of a scan flop that
+  the ECO did not touch, in the third iteration of its route. The slice's
+  ECO now avoids the route; the top's cannot (runs/clean-signoff-7.rst
+  lists the trials).
+- The final top's port skew in `clean-signoff-8`, 52.4 ps against 50.
 - CI runs `final_workload` at seed 1 only.
 - Limits of the new cases: the cross-port order case takes a slice's
   decision order from the order of its tag returns, which holds only with
