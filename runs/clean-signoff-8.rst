@@ -44,7 +44,7 @@ slice ECO          1 slew swap, nothing routed      no change
 slice sign-off     SIGNOFF PASS, 29 passed          SIGNOFF PASS, 30 passed
 top route          1 violation (a short at M6)      0 violations
 top ECO            stopped on DRT-1231 (below)      1 round, 0 router violations
-top sign-off       not run                          SIGNOFF FAIL on clocks (below)
+top sign-off       not run                          SIGNOFF FAIL, 29 passed, 2 failed
 ================== ================================ ================================
 
 Both slice ECOs read the same violations as in clean-signoff-7, so the
@@ -105,7 +105,12 @@ top, whose round must route 130 new cells. Both stops were at the SE or SI
 pin of a scan flop in the third iteration; nothing more of the cause was
 found.
 
-The final top's sign-off failed on one item of its clocks check:
+The final top's sign-off ended SIGNOFF FAIL with 29 checks passed
+(setup +13.9 ps, hold +6.2 ps, IR 1.54%, 302.3 mW, clock skew 80.7 ps) and
+two failed. The record check read 12,431 synthesized cells against the
+12,163 of runs/signoff.csv (2.2%, the cells that the mends add, against
+2%); the file still holds the tops' figures of the RTL before the mends.
+The clocks check failed on one item:
 
 .. code-block:: text
 
@@ -117,7 +122,6 @@ That register hangs on the gated leaf
 ``clknet_2_2__leaf_u_bm_arbiter.gen_hold[1].u_hold_gate.gated_clk`` (a
 BUFx24 driving 14 loads), not on a leaf that the ECO split. The release's
 final top read 22.8 ps of port skew.
-The rest of that sign-off run was still going when this was written.
 
 Not run
 -------

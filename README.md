@@ -92,10 +92,13 @@ level:
     the SI pin of a scan flop that the ECO did not touch, so the base
     revision's sign-off ends at its build step.
   - Final top: routed with no violation, one ECO round with no router
-    violation, then SIGNOFF FAIL on one item of its clocks check, port
-    skew 52.4 ps against 50 at `u_bm_arbiter.gen_hold[1].record_reg[2]`
-    on a gated leaf of the tree (22.8 ps in the release).
-    The other checks of that run were still going when this was written.
+    violation, then SIGNOFF FAIL with 29 checks passed (setup +13.9 ps,
+    hold +6.2 ps, IR 1.54%, 302.3 mW) and two failed. Clocks: port skew
+    52.4 ps against 50 at `u_bm_arbiter.gen_hold[1].record_reg[2]` on a
+    gated leaf of the tree (22.8 ps in the release). Record: 12,431
+    synthesized cells against the 12,163 in runs/signoff.csv, 2.2% more
+    from the mends, outside its 2%. The file is to be renewed with
+    `--record` from the run that signs the mended top off.
   - The own checks, the hand-off views and the revision comparison of the
     mended RTL have not run to the end, so the row `make_signoff` in
     [signoff/pending](signoff/pending) stays.
@@ -139,7 +142,9 @@ Open:
   the ECO did not touch, in the third iteration of its route. The slice's
   ECO now avoids the route; the top's cannot (runs/clean-signoff-7.rst
   lists the trials).
-- The final top's port skew in `clean-signoff-8`, 52.4 ps against 50.
+- The final top's port skew in `clean-signoff-8`, 52.4 ps against 50,
+  and runs/signoff.csv, which still holds the tops' figures of the RTL
+  before the mends.
 - CI runs `final_workload` at seed 1 only.
 - Limits of the new cases: the cross-port order case takes a slice's
   decision order from the order of its tag returns, which holds only with
