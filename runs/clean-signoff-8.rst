@@ -123,10 +123,31 @@ That register hangs on the gated leaf
 BUFx24 driving 14 loads), not on a leaf that the ECO split. The release's
 final top read 22.8 ps of port skew.
 
+The rest of the run
+-------------------
+
+``make signoff`` ended at 08:38. For the final revision the own checks
+ran on the final top: flat timing failed (insertion 617.4 ps at SS
+against 600; skew 86.7 ps, within 100) and the trunk check failed, as in
+earlier runs (rows flat_timing and check_trunk in signoff/pending); the
+others passed. Its hand-off views were written into build/views/final
+from a top that did not pass sign-off. The revision comparison failed at
+both levels on the base's missing flat timing files and the final's
+insertion, and the summary lists the base top as having no report.
+
+================== ========== ========== ========= ======== ========== ==========
+run                verdict    setup ns   hold ns   IR %     power mW   mutants %
+================== ========== ========== ========= ======== ========== ==========
+tag_slice          PASS       0.01494    0.009051  0.7961   36.64      93.33
+sabugal_tag        no report
+tag_slice_final    PASS       0.01881    0.009915  0.6316   36.62      93.33
+sabugal_tag_final  FAIL       0.0139     0.006244  1.537    302.3      96.67
+================== ========== ========== ========= ======== ========== ==========
+
 Not run
 -------
 
-The base top's sign-off, the own checks of both tops, the hand-off views,
-the revision comparison and the summary did not run. The tops' figures
-above are from the flow's logs unless a sign-off line is quoted.
+The base top's sign-off, own checks and hand-off views did not run. The
+tops' figures above are from the flow's logs unless a sign-off line or
+the summary is quoted.
 

@@ -99,9 +99,11 @@ level:
     synthesized cells against the 12,163 in runs/signoff.csv, 2.2% more
     from the mends, outside its 2%. The file is to be renewed with
     `--record` from the run that signs the mended top off.
-  - The own checks, the hand-off views and the revision comparison of the
-    mended RTL have not run to the end, so the row `make_signoff` in
-    [signoff/pending](signoff/pending) stays.
+  - On the final top, flat timing (insertion 617.4 ps at SS against 600,
+    skew 86.7 ps) and the trunk check failed as before, and the other own
+    checks passed. The revision comparison failed, since the base has no
+    top. The row `make_signoff` in [signoff/pending](signoff/pending)
+    stays.
 - The base slice's ECO had stopped in the detailed router in
   `clean-signoff-7` (DRT-1231, no access point for a scan flop's SE pin
   that the ECO did not touch), after inserting 15 buffers for three slew
