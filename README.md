@@ -125,7 +125,8 @@ from commit `1fa88b3` (flow at `ce5720b`). Its hand-off views are written
 by `make views` into build/views/base and build/views/final, each with a
 manifest of every file and the run that made it (both written at
 `a4645e5`, runs/views-1.rst). The release was not made from one clean
-`make signoff`: the steps were run one by one, as listed under Open.
+`make signoff`: the steps were run one by one, as listed under Open. No
+git tag marks it.
 
 | level and revision | sign-off run | verdict | `--release` |
 |---|---|---|---|
