@@ -11,7 +11,7 @@ module ha_egress #(
     input  wire [23:0] buffer_way,
     input  wire [15:0] buffer_status,
     output wire [7:0]  buffer_grant,   // the buffer's head is taken this cycle
-    input  wire [7:0]  other_holding,  // the other port's output register holds the slice's responses
+    input  wire [7:0]  other_holding,  // the other port's output register keeps a response of the slice after this cycle
     output reg  [7:0]  holding,
     output wire        rsp_valid,
     input  wire        rsp_ready,
@@ -88,9 +88,12 @@ always @(posedge clk) begin
     end
 end
 
+// A slice's response that leaves in this cycle no longer holds back the
+// slice's head at the other port, so a slice whose responses alternate
+// between the ports still gets one response out a cycle.
 always @(*) begin
     for (s = 0; s < 8; s = s + 1) begin
-        holding[s] = |held_reg[2*s +: 2];
+        holding[s] = |(held_reg[2*s +: 2] - {1'b0, leave && output_slice == s[2:0]});
     end
 end
 
