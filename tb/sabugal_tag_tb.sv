@@ -3350,6 +3350,7 @@ module sabugal_tag_tb;
 
     response_order_held(1);
     response_order_mixed(600);
+    response_order_full_rate(0, 700);
   endtask
 
   // BACKING-MEMORY PATH
@@ -3642,6 +3643,117 @@ module sabugal_tag_tb;
     rsp_ready_percent[0] = 100;
     rsp_ready_percent[1] = 100;
     set_latency(60, 60);
+  endtask
+
+  // Both ports offer a lookup of one slice every cycle, each lookup hits a
+  // set of its own, tag data returns 2 to 5 cycles after its read and both
+  // readies stay high. The port turn sends the slice's responses to the two
+  // ports in alternation. Over 3000 cycles after a start of 500 the slice
+  // must take 0.95 lookups a cycle or more, counted both at the pins and at
+  // its tag reads, and keep its responses in decision order.
+  localparam int  FULL_RATE_SETS = 64;           // sets of each port
+  localparam int  FULL_RATE_START = 500;
+  localparam int  FULL_RATE_WINDOW = 3000;
+  localparam real FULL_RATE_FLOOR = 0.95;
+
+  // Walk the port's sets in turn, so each set has its tag write behind it
+  // long before it is looked up again.
+  task automatic full_rate_traffic(input int port, input int slice, input int first_set, input int cycles);
+    int stop;
+    int set_index;
+    traffic_running++;
+    set_index = 0;
+    stop = int'(edge_count) + cycles;
+    while (int'(edge_count) < stop) begin
+      @(posedge clk);
+      while (request_queue[port].size() < 4) begin
+        int set;
+        set = first_set + port * FULL_RATE_SETS + set_index;
+        if (pending_on(slice, set) > 0)
+          break;
+        if (send_lookup(port, slice, set, choose_tag(slice, set, 100), chance(30)) < 0)
+          break;
+        set_index = (set_index + 1) % FULL_RATE_SETS;
+      end
+    end
+    traffic_running--;
+  endtask
+
+  task automatic response_order_full_rate(input int slice, input int first_set);
+    int  low_before;
+    int  high_before;
+    int  read_ready_before;
+    int  response_ready_before [2];
+    int  window_start;
+    int  window_cycles;
+    int  lookups_start;
+    int  reads_start;
+    int  misses_start;
+    int  lookups_counted;
+    int  reads_counted;
+    real rate;
+
+    wait_idle(3000);
+    for (int set_index = 0; set_index < 2 * FULL_RATE_SETS; set_index++)
+      preload(slice, first_set + set_index, full_block(50));
+
+    // full-rate settings
+    low_before = latency_low[slice];
+    high_before = latency_high[slice];
+    read_ready_before = rd_ready_percent[slice];
+    response_ready_before = rsp_ready_percent;
+    latency_low[slice] = 2;
+    latency_high[slice] = 5;
+    rd_ready_percent[slice] = 100;
+    rsp_ready_percent = '{100, 100};
+    misses_start = misses[slice];
+
+    // window after the start
+    order_start();
+    fork
+      full_rate_traffic(0, slice, first_set, FULL_RATE_START + FULL_RATE_WINDOW + 100);
+      full_rate_traffic(1, slice, first_set, FULL_RATE_START + FULL_RATE_WINDOW + 100);
+      begin
+        wait_cycles(FULL_RATE_START);
+        window_start = int'(edge_count);
+        lookups_start = accepted_lookups[slice];
+        reads_start = reads_accepted[slice];
+        offered_cycles = '{0, 0};
+        window_cycles_seen = 0;
+        count_offered = 1'b1;
+        wait_cycles(FULL_RATE_WINDOW);
+        count_offered = 1'b0;
+        window_cycles = int'(edge_count) - window_start;
+        lookups_counted = accepted_lookups[slice] - lookups_start;
+        reads_counted = reads_accepted[slice] - reads_start;
+      end
+    join
+    wait_idle(3000);
+    order_stop("response order at the full rate");
+
+    // With scrub off and no retirement, each lookup the slice takes makes
+    // one tag read. The lower count is judged, so a lookup taken at the pins
+    // but still held short of the slice does not count.
+    rate = real'(lookups_counted < reads_counted ? lookups_counted : reads_counted) / real'(window_cycles);
+    $display("full rate, slice %0d: %0d lookups taken at the pins and %0d tag reads in %0d cycles, %0.3f lookups a cycle",
+             slice, lookups_counted, reads_counted, window_cycles, rate);
+    for (int p = 0; p < 2; p++)
+      if (offered_cycles[p] < window_cycles_seen - 10)
+        fail($sformatf("full rate: port %0d offered a lookup in only %0d of %0d cycles", p, offered_cycles[p], window_cycles_seen));
+    if (misses[slice] != misses_start)
+      fail($sformatf("full rate: %0d lookups of slice %0d missed, every one should hit", misses[slice] - misses_start, slice));
+    if (lookups_counted == 0 || reads_counted == 0)
+      fail($sformatf("full rate: no lookup of slice %0d counted in the window (%0d at the pins, %0d tag reads)",
+                     slice, lookups_counted, reads_counted));
+    else if (rate < FULL_RATE_FLOOR)
+      fail($sformatf("full rate: slice %0d took %0.3f lookups a cycle from both ports with both readies high, expected %0.2f or more",
+                     slice, rate, FULL_RATE_FLOOR));
+
+    // settings back
+    latency_low[slice] = low_before;
+    latency_high[slice] = high_before;
+    rd_ready_percent[slice] = read_ready_before;
+    rsp_ready_percent = response_ready_before;
   endtask
 
   // CAUSE REGISTER
