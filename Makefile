@@ -212,6 +212,9 @@ ir-estimate-cts:
 
 REVISIONS := base final
 SIGNOFF_JOBS ?= 6
+# SIGNOFF_RECORD=--record writes each level's figures into runs/signoff.csv,
+# for a run after a change that moves them.
+SIGNOFF_RECORD ?=
 config = signoff/$(1)$(if $(filter final,$(2)),_final).toml
 config_out = build/signoff/$(1)$(if $(filter final,$(2)),_final)
 status_file = build/signoff/failed_$(REVISION).txt
@@ -238,10 +241,10 @@ signoff-revision:
 signoff-steps: signoff-views signoff-checks
 
 signoff-level-tag_slice: route-tag_slice
-	$(SIGNOFF) run $(call config,tag_slice,$(REVISION)) -j $(SIGNOFF_JOBS) --out $(call config_out,tag_slice,$(REVISION)) $(call failed,tag_slice)
+	$(SIGNOFF) run $(call config,tag_slice,$(REVISION)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(call config_out,tag_slice,$(REVISION)) $(call failed,tag_slice)
 
 signoff-level-sabugal_tag: route-sabugal_tag signoff-level-tag_slice
-	$(SIGNOFF) run $(call config,sabugal_tag,$(REVISION)) -j $(SIGNOFF_JOBS) --out $(call config_out,sabugal_tag,$(REVISION)) $(call failed,sabugal_tag)
+	$(SIGNOFF) run $(call config,sabugal_tag,$(REVISION)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(call config_out,sabugal_tag,$(REVISION)) $(call failed,sabugal_tag)
 
 # The views take the top's sign-off parasitics. The own checks read only the
 # routed databases, so they run beside the top's sign-off.
