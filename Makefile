@@ -212,8 +212,9 @@ ir-estimate-cts:
 
 REVISIONS := base final
 SIGNOFF_JOBS ?= 6
-# SIGNOFF_RECORD=--record writes each level's figures into runs/signoff.csv,
-# for a run after a change that moves them.
+# SIGNOFF_RECORD=--record writes the top's figures into runs/signoff.csv, for
+# a run after a change that moves them. The slice runs never record, since
+# the two revisions' runs end together and would both rewrite the file.
 SIGNOFF_RECORD ?=
 config = signoff/$(1)$(if $(filter final,$(2)),_final).toml
 config_out = build/signoff/$(1)$(if $(filter final,$(2)),_final)
@@ -241,7 +242,7 @@ signoff-revision:
 signoff-steps: signoff-views signoff-checks
 
 signoff-level-tag_slice: route-tag_slice
-	$(SIGNOFF) run $(call config,tag_slice,$(REVISION)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(call config_out,tag_slice,$(REVISION)) $(call failed,tag_slice)
+	$(SIGNOFF) run $(call config,tag_slice,$(REVISION)) -j $(SIGNOFF_JOBS) --out $(call config_out,tag_slice,$(REVISION)) $(call failed,tag_slice)
 
 signoff-level-sabugal_tag: route-sabugal_tag signoff-level-tag_slice
 	$(SIGNOFF) run $(call config,sabugal_tag,$(REVISION)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(call config_out,sabugal_tag,$(REVISION)) $(call failed,sabugal_tag)
