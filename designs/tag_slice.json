@@ -49,6 +49,7 @@
       "rtl/req_arbiter.v",
       "rtl/ha_ingress.v",
       "rtl/ha_egress.v",
+      "rtl/response_order.v",
       "rtl/bm_arbiter.v",
       "rtl/ras_cause.v",
       "rtl/event_sync.v",

@@ -354,7 +354,10 @@ FILL has already been accepted.
 
 A slice's responses leave in the order they were decided, through one buffer
 for both ports. A response held by one port's ``hax_rsp_ready`` therefore
-delays that slice's later responses to the other port.
+delays that slice's later responses to the other port. When that port was
+ready in the cycle before, the other port may already hold the slice's next
+response, and then its own responses wait behind it until the held one is
+taken.
 
 Hit latency: a hit response leaves the north edge 7 cycles after its tag data
 arrives at the south edge, when no other response competes for the port.

@@ -247,6 +247,9 @@ unit                 work
                      ``addr[2:0]``, round-robin between the ports at each slice
 ``ha_egress``        per port: round-robin over the slices whose responses
                      carry that port, two register stages
+``response_order``   per slice: the ports of its granted responses, oldest
+                     first, so that each port offers a response only when it
+                     is its slice's oldest
 ``bm_arbiter``       per slice: holding register and north-band stage, then
                      round-robin over the stages into the port register;
                      ``fill_ready`` is returned after ``bm_req`` accepts

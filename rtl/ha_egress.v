@@ -11,8 +11,10 @@ module ha_egress #(
     input  wire [23:0] buffer_way,
     input  wire [15:0] buffer_status,
     output wire [7:0]  buffer_grant,   // the buffer's head is taken this cycle
-    input  wire [7:0]  other_holding,  // the other port's output register keeps a response of the slice after this cycle
+    input  wire [7:0]  other_holding,  // the other port keeps an older response of the slice
     output reg  [7:0]  holding,
+    input  wire [7:0]  oldest_port,    // port of each slice's oldest granted response
+    output wire [7:0]  released,       // a response of the slice leaves this cycle
     output wire        rsp_valid,
     input  wire        rsp_ready,
     output wire [7:0]  rsp_id,
@@ -25,16 +27,21 @@ wire [7:0]  request;
 wire [7:0]  grant;
 wire        output_ready;
 reg  [16:0] selected;
+wire        output_valid;
 wire [16:0] output_data;
 wire [2:0]  output_slice;
+wire        oldest;
 wire        leave;
 reg  [15:0] held_reg;             // responses of each slice in the output register, two bits a slice
+reg         ready_reg;
 
 integer s;
 
 // SLICE SELECT
-// A slice's head waits while the other port still holds an older response of
-// that slice, which keeps the slice's responses in decision order across ports.
+// A slice's head waits while the other port keeps an older response of that
+// slice, so that one port's stall does not hold up the other port's other
+// slices. The flags come from flops, which keeps hax_rsp_ready away from the
+// grants and the shared buffers' reads.
 assign request = buffer_valid & (PORT != 0 ? buffer_port : ~buffer_port) & ~other_holding;
 assign buffer_grant = grant & {8{output_ready}};
 
@@ -56,6 +63,8 @@ always @(*) begin
 end
 
 // OUTPUT REGISTER
+// A response is offered only while it is its slice's oldest granted one,
+// which keeps the decision order across the ports.
 skid_buffer #(
     .WIDTH (17)
 ) u_output (
@@ -64,12 +73,14 @@ skid_buffer #(
     .in_valid  (|request),
     .in_ready  (output_ready),
     .in_data   (selected),
-    .out_valid (rsp_valid),
-    .out_ready (rsp_ready),
+    .out_valid (output_valid),
+    .out_ready (rsp_ready & oldest),
     .out_data  (output_data)
 );
 
 assign output_slice = output_data[16:14];
+assign oldest = oldest_port[output_slice] == (PORT != 0);
+assign rsp_valid = output_valid & oldest;
 assign rsp_id = output_data[13:6];
 assign rsp_hit = output_data[5];
 assign rsp_way = output_data[4:2];
@@ -77,23 +88,29 @@ assign rsp_status = output_data[1:0];
 
 // HELD RESPONSES
 assign leave = rsp_valid & rsp_ready;
+assign released = {8{leave}} & (8'd1 << output_slice);
 
 always @(posedge clk) begin
     if (!rst_n) begin
         held_reg <= 16'd0;
+        ready_reg <= 1'b0;
     end else begin
         for (s = 0; s < 8; s = s + 1) begin
-            held_reg[2*s +: 2] <= held_reg[2*s +: 2] + {1'b0, buffer_grant[s]} - {1'b0, leave && output_slice == s[2:0]};
+            held_reg[2*s +: 2] <= held_reg[2*s +: 2] + {1'b0, buffer_grant[s]} - {1'b0, released[s]};
         end
+        ready_reg <= rsp_ready;
     end
 end
 
-// A slice's response that leaves in this cycle no longer holds back the
-// slice's head at the other port, so a slice whose responses alternate
-// between the ports still gets one response out a cycle.
+// A lone response of the slice at the head, after a cycle with the home
+// agent ready, is expected to leave now, so the other port may take the
+// slice's next response and keep one response a cycle when the slice
+// alternates between the ports. If it stays, that response waits in the
+// other port's output register.
 always @(*) begin
     for (s = 0; s < 8; s = s + 1) begin
-        holding[s] = |(held_reg[2*s +: 2] - {1'b0, leave && output_slice == s[2:0]});
+        holding[s] = |held_reg[2*s +: 2]
+            & ~(held_reg[2*s +: 2] == 2'd1 && output_valid && output_slice == s[2:0] && ready_reg);
     end
 end
 

@@ -107,6 +107,9 @@ wire [7:0]   ha0_buffer_grant;
 wire [7:0]   ha1_buffer_grant;
 wire [7:0]   ha0_holding;
 wire [7:0]   ha1_holding;
+wire [7:0]   ha0_released;
+wire [7:0]   ha1_released;
+wire [7:0]   oldest_port;
 
 // FILL RECORDS
 wire [7:0]   fill_valid;
@@ -262,6 +265,8 @@ ha_egress #(
     .buffer_grant  (ha0_buffer_grant),
     .other_holding (ha1_holding),
     .holding       (ha0_holding),
+    .oldest_port   (oldest_port),
+    .released      (ha0_released),
     .rsp_valid     (ha0_rsp_valid),
     .rsp_ready     (ha0_rsp_ready),
     .rsp_id        (ha0_rsp_id),
@@ -284,12 +289,24 @@ ha_egress #(
     .buffer_grant  (ha1_buffer_grant),
     .other_holding (ha0_holding),
     .holding       (ha1_holding),
+    .oldest_port   (oldest_port),
+    .released      (ha1_released),
     .rsp_valid     (ha1_rsp_valid),
     .rsp_ready     (ha1_rsp_ready),
     .rsp_id        (ha1_rsp_id),
     .rsp_hit       (ha1_rsp_hit),
     .rsp_way       (ha1_rsp_way),
     .rsp_status    (ha1_rsp_status)
+);
+
+response_order u_response_order (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .ha0_grant   (ha0_buffer_grant),
+    .ha1_grant   (ha1_buffer_grant),
+    .ha0_release (ha0_released),
+    .ha1_release (ha1_released),
+    .oldest_port (oldest_port)
 );
 
 // BACKING MEMORY
