@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
 
 # Hold, slew and capacitance left on the routed database are repaired with
 # the extracted parasitics of the last report, each corner with its own.
@@ -108,50 +109,6 @@ for {set round 1} {$round <= 2} {incr round} {
 remove_fillers
 global_route -start_incremental
 
-# NETS CREATED AGAIN
-# The global router marks a net for routing only if it held the net when
-# its incremental session began, or if the net was created inside it.
-# create_again destroys a net and creates it again under its own name,
-# type, rule and pins, so that the router routes it anew.
-proc create_again {net} {
-    set block [ord::get_db_block]
-    set name [$net getName]
-    set type [$net getSigType]
-    set rule [$net getNonDefaultRule]
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    set iterms [$net getITerms]
-    set bterms [$net getBTerms]
-    set kept_insts {}
-    foreach iterm $iterms {
-        set inst [$iterm getInst]
-        if {[$inst isDoNotTouch]} {
-            $inst setDoNotTouch 0
-            lappend kept_insts $inst
-        }
-        $iterm disconnect
-    }
-    foreach bterm $bterms {
-        $bterm disconnect
-    }
-    odb::dbNet_destroy $net
-    set net [odb::dbNet_create $block $name]
-    $net setSigType $type
-    if {$rule ne "NULL"} {
-        $net setNonDefaultRule $rule
-    }
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    foreach bterm $bterms {
-        $bterm connect $net
-    }
-    $net setDoNotTouch $kept
-    foreach inst $kept_insts {
-        $inst setDoNotTouch 1
-    }
-    return $net
-}
 
 
 # TAG PORT BUFFERS
@@ -242,6 +199,12 @@ foreach {round pattern replacement} {1 {_ASAP7_75t_[RL]$} _ASAP7_75t_SL 2 {^BUFx
 # sets CLOCK_LEAF_REACH, registers farther than that many um from their
 # leaf's driver get a buffer of their own at their centre, before the hold
 # repair below.
+# Clock gates stay where they are. The tap balance hangs a late gate high in
+# its tap's tree, far from that net's driver, and a buffer ahead of it would
+# delay all its registers again: in clean-signoff-8 the final top's ECO put
+# the gates of u_bm_arbiter.gen_hold[1] and gen_stage[1], 66 and 76 um out,
+# behind a new buffer, which made their 96 registers 26 ps later and gave
+# 52.4 ps of port skew against 50.
 if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
     set reach [expr {round($::env(CLOCK_LEAF_REACH) * [$block getDbUnitsPerMicron])}]
 
@@ -258,6 +221,10 @@ if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
         }
         utl::info FLW 970 "Registers over $::env(CLOCK_LEAF_SLEW) ps of clock slew: [dict size $slow_clock]."
     }
+    proc leaf_register {iterm} {
+        set master [[$iterm getInst] getMaster]
+        return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
+    }
     set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
     set split 0
     foreach net [$block getNets] {
@@ -271,7 +238,7 @@ if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
         lassign [$driver getAvgXY] found driver_x driver_y
         set far {}
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+            if {![$iterm isInputSignal] || ![leaf_register $iterm]} {
                 continue
             }
             lassign [$iterm getAvgXY] found x y
@@ -298,7 +265,7 @@ if {[info exists ::env(CLOCK_LEAF_REACH)] && $::env(CLOCK_LEAF_REACH) ne ""} {
         # register, 53 um out, stayed on a leaf that the new buffer had
         # lengthened to 77 um, and saw 78 ps of clock slew at TT.
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] || $iterm in $far} {
+            if {![$iterm isInputSignal] || ![leaf_register $iterm] || $iterm in $far} {
                 continue
             }
             lassign [$iterm getAvgXY] found x y
@@ -442,6 +409,15 @@ foreach net [$block getNets] {
         utl::info FLW 965 "Net [$net getName] had no route and is created again for the router."
     }
 }
+# Nets of pins where an earlier run of this ECO stopped the router
+if {[info exists ::env(ECO_ROUTE_RESTARTED)]} {
+    foreach pin_name $::env(ECO_ROUTE_RESTARTED) {
+        set net [pin_net $pin_name]
+        if {$net ne "NULL"} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
 foreach net [dict values $changed] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -461,78 +437,4 @@ if {$added == 0 && $resized == 0 && $swapped == 0 && $moved == 0 && [dict size $
 }
 
 global_route -end_incremental
-# Swaps alone keep every wire, and the detailed router does not run.
-file delete -force $::env(REPORTS_DIR)/eco_repair_drc.rpt
-set route_needed [expr {[dict size $changed] > 0 || $strips_blocked > 0}]
-if {!$route_needed} {
-    utl::info FLW 973 "No net to route again; the detailed router does not run."
-} else {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 30 -verbose 1
-    if {![file exists $::env(REPORTS_DIR)/eco_repair_drc.rpt]} {
-        error "The detailed router wrote no violation report."
-    }
-}
-
-# CLEAN-UP ROUNDS
-# Where the router leaves violations, the nets that it names lose their
-# wires and are routed again from a fresh start, up to two more times.
-proc drc_nets {file} {
-    set nets [dict create]
-    set channel [open $file]
-    foreach line [split [read $channel] "\n"] {
-        foreach name [regexp -all -inline {net:(\S+)} $line] {
-            if {![string match net:* $name]} {
-                dict set nets $name 1
-            }
-        }
-    }
-    close $channel
-    return [dict keys $nets]
-}
-#
-# A net whose wires are destroyed keeps its guides, since the global router
-# marks no such net for routing. Where the first clean-up round leaves
-# violations on exactly the nets that it routed again, the second would
-# repeat it on the same guides: in clean-signoff-2 it left the same
-# violations at the slice edge. The second round then creates those nets
-# again inside the session, so that the global router gives them new
-# guides.
-set routed_before {}
-set rounds [expr {[file exists $::env(REPORTS_DIR)/eco_repair_drc.rpt] ? 2 : 0}]
-for {set round 1} {$round <= $rounds} {incr round} {
-    set names [drc_nets $::env(REPORTS_DIR)/eco_repair_drc.rpt]
-    set nets {}
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![string match clktrunk_* $name] && $name ne "clk"} {
-            lappend nets $net
-        }
-    }
-    if {![llength $nets]} {
-        break
-    }
-    set routed [lsort [lmap net $nets {$net getName}]]
-    utl::info FLW 961 "Clean-up round $round: [llength $nets] nets with violations routed again: $routed"
-    file copy -force $::env(REPORTS_DIR)/eco_repair_drc.rpt $::env(REPORTS_DIR)/eco_repair_drc_$round.rpt
-    global_route -start_incremental
-    if {$routed eq $routed_before} {
-        utl::info FLW 967 "The same nets as in the round before, created again for new guides."
-        set nets [lmap net $nets {create_again $net}]
-    }
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    set routed_before $routed
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 30 -verbose 1
-}
-
-# FILL
-# The final report extracts and times the result. An estimate here from
-# the incremental global routes stopped a run at a net that the ECO had
-# added ("key not known in dictionary", final-slice-2).
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+finish_eco [expr {[dict size $changed] > 0 || $strips_blocked > 0}]
