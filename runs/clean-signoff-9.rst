@@ -1,0 +1,101 @@
+clean-signoff-9: make signoff with the two-port rate mend
+=========================================================
+
+``make signoff SIGNOFF_RECORD=--record`` ran on the host of
+clean-signoff-8 (15 cores, 47 GB) from 09:59 on 2026-12-25, at
+``b3f1d23``. It ran in a copy of clean-signoff-8's build folder, with each
+committed file dated to the commit that last changed it. The slices' RTL,
+constraints and flow are those of clean-signoff-8, so their layouts were
+kept and only their sign-off ran again; the tops were built anew from
+synthesis. This is a continuation of clean-signoff-8, not a clean run.
+``SIGNOFF_RECORD=--record`` makes the tops' sign-off runs renew their rows
+of runs/signoff.csv.
+
+Two commits reached the folder while the tops were in global routing:
+``1be72f6`` (the ECO changes below, which run only after routing) and
+``71a89a3`` (global routing may end with overflow).
+
+Slices
+------
+
+Both slices passed, with the figures of clean-signoff-8 (the same
+databases), and with the bench of ``4ddd562``, which adds the full-rate
+case:
+
+========================== ============================= =============================
+figure                     base                          final
+========================== ============================= =============================
+verdict                    SIGNOFF PASS, 29 passed       SIGNOFF PASS, 30 passed
+setup, hold (worst)        +14.9 ps, +9.1 ps             +18.8 ps, +9.9 ps
+static IR drop             0.80%                         0.63%
+mutants (all, control)     93.3%, 100%                   93.3%, 100%
+lines, branches            99.3%, 98.1%                  99.3%, 98.2%
+========================== ============================= =============================
+
+Tops
+----
+
+Synthesis gave 12,606 cells for each revision, 167 more than in
+clean-signoff-8 (``response_order`` and the egress changes). Placement
+ended with about the same wire length (legalized HPWL 824,430 um base and
+828,967 um final, against 840,573 and 833,289). The tree step's timing
+repair ended with no setup miss (worst +0.2 ps base, +0.04 ps final, at
+``u_response_order.count_reg``) and inserted 1,457 and 1,509 hold
+buffers.
+
+At the base top's placement the response path of ``b3f1d23`` read, before
+any repair, -7.2 ps from ``ha0_rsp_ready`` to ``u_response_order.port_reg``
+and -20.1 ps from the egress output register to ``ha1_rsp_valid``, where
+``4562111`` had read -286.6 ps. The tree step's repair, with the clock
+built, ended with no setup miss on any path.
+
+Global routing failed in both revisions, after dropping the trunk's
+non-default rule on five (final) and six (base) nets (GRT-0273):
+
+.. code-block:: text
+
+   final: Total  8382737  1802164  21.50%   2 /  4 /  91
+   [INFO GRT-0018] Total wirelength: 1096982 um
+   base:  Total  8382771  1611217  19.22%  10 /  3 / 232
+   [INFO GRT-0018] Total wirelength: 982322 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+clean-signoff-8's routes of the same floorplan ended with no overflow and
+945,000 to 953,000 um of wire after five such drops. The base's overflow
+lies where the channel between slice columns 0 and 1 crosses the row
+channel (x 140 to 200 um, y 100 to 180 um), the final's along the west
+band and at the same crossing. The global routes took 1 h 38 min (final)
+and 2 h 05 min (base). Nothing further of the cause was found; the
+placements are no longer in wire length.
+
+``71a89a3`` lets the top's global route end with overflow, for the
+detailed router and the ECO's clean-up rounds to clear, and both
+revisions were started again from global routing with
+``make signoff-revision REVISION=... SIGNOFF_RECORD=--record`` (final at
+12:20, base at 12:37).
+
+ECO changes
+-----------
+
+``1be72f6`` changes two things in the top's ECO, neither of which had run
+on a top of this RTL when this record was written:
+
+- clock gates are no longer taken as registers when a far or slow clock
+  leaf is split, which had made 96 registers of clean-signoff-8's final top
+  26 ps later and given its 52.4 ps of port skew;
+- a route that stops on DRT-1231 starts the ECO over in a fresh OpenROAD,
+  with the named pin's net routed anew.
+
+For the second, two trials on a copy of clean-signoff-8's base top reached
+the stop again, at the same SI pin in the third iteration. Routing again
+from the stopped run's database, in the same process and then in a fresh
+one, began with 13,730 and 13,727 violations against the first run's
+2,272, and both trials were stopped. Starting the ECO over from its own
+input has not been tried on that stop.
+
+Not run
+-------
+
+At the time of this record neither top had a detailed route, ECO or
+sign-off with this RTL, so the own checks, hand-off views and revision
+comparison did not run either.

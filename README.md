@@ -71,48 +71,52 @@ revision's flat insertion and skew, and fails on those four figures alone.
 
 ## Status
 
-The RTL changed after the layout figures above. Three faults were mended
-in both revisions (`c7b2661`, `993fc39`, `e899494`): a slice's responses
-now leave in decision order across the two ports, a region's scrub counts
-are halved once on entry whatever order its reads are decided in, and
-`hresetn` alone no longer lets the configuration bridge send the last slice
-access again. Each has a bench case that fails on the RTL before the mend
-and passes after it (`1c7bcec`, `b2b8d1f`, and `make bridge-bench`). The
-figures in the table above, and the sign-off verdicts below, are of the
-RTL before these commits. The mended RTL is not yet signed off at every
-level:
+The RTL changed after the layout figures above. Four faults were mended
+in both revisions:
 
-- `clean-signoff-8` (runs/clean-signoff-8.rst), a `make signoff` from a
-  fresh clone at `ca268a6` with the mended RTL and the new bench cases,
-  gave SIGNOFF PASS for both slices. Base: 29 passed, setup +14.9 ps,
-  hold +9.1 ps, IR 0.80%, 36.64 mW. Final: 30 passed, setup +18.8 ps,
-  hold +9.9 ps, IR 0.63%, 36.62 mW. The tops did not pass:
-  - Base top: routed with one short, then its ECO round, which must
-    route 130 new cells, stopped in the detailed router on DRT-1231 at
-    the SI pin of a scan flop that the ECO did not touch, so the base
-    revision's sign-off ends at its build step.
-  - Final top: routed with no violation, one ECO round with no router
-    violation, then SIGNOFF FAIL with 29 checks passed (setup +13.9 ps,
-    hold +6.2 ps, IR 1.54%, 302.3 mW) and two failed. Clocks: port skew
-    52.4 ps against 50 at `u_bm_arbiter.gen_hold[1].record_reg[2]` on a
-    gated leaf of the tree (22.8 ps in the release). Record: 12,431
-    synthesized cells against the 12,163 in runs/signoff.csv, 2.2% more
-    from the mends, outside its 2%. The file is to be renewed with
-    `--record` from the run that signs the mended top off.
-  - On the final top, flat timing (insertion 617.4 ps at SS against 600,
-    skew 86.7 ps) and the trunk check failed as before, and the other own
-    checks passed. The revision comparison failed, since the base has no
-    top. The row `make_signoff` in [signoff/pending](signoff/pending)
-    stays.
-- The base slice's ECO had stopped in the detailed router in
-  `clean-signoff-7` (DRT-1231, no access point for a scan flop's SE pin
-  that the ECO did not touch), after inserting 15 buffers for three slew
-  violations of at most 2.8 ps. From `ca268a6` a slew violator's driver
-  first takes its SLVT twin and keeps its wires, `repair_design` runs only
-  where a violation is left, and a round of swaps alone does not route.
-  One swap cleared the three violations, and the slice's ECO routed
-  nothing. The cause of the stop is not known, and the base top's ECO met
-  it again (above).
+- a slice's responses leave in decision order across the two ports
+  (`c7b2661`);
+- a region's scrub counts are halved once on entry, whatever order its
+  reads are decided in (`993fc39`);
+- `hresetn` alone no longer lets the configuration bridge send the last
+  slice access again (`e899494`);
+- a slice fed from both ports takes one lookup a cycle again, with that
+  order kept (`b3f1d23`, in place of `4562111`, whose path from
+  `hax_rsp_ready` to the shared buffers missed setup by 286.6 ps at
+  placement; runs/two-port-rate-1.rst).
+
+Each has a bench case that fails on the RTL before the mend and passes
+after it (`1c7bcec`, `b2b8d1f`, `make bridge-bench` and `4ddd562`). The
+figures in the table above, and the sign-off verdicts below, are of the
+RTL before these commits. The mended RTL is not yet signed off at the
+top:
+
+- `clean-signoff-9` (runs/clean-signoff-9.rst), `make signoff
+  SIGNOFF_RECORD=--record` at `b3f1d23` in a copy of `clean-signoff-8`'s
+  build folder, gave SIGNOFF PASS for both slices with the new bench
+  (base 29 passed, setup +14.9 ps, hold +9.1 ps, IR 0.80%; final 30
+  passed, setup +18.8 ps, hold +9.9 ps, IR 0.63%).
+- Both tops' global routes ended on GRT-0116 after dropping the trunk
+  rule on five and six nets, with an overflow of 232 (base) and 91
+  (final) where the channel between slice columns 0 and 1 crosses the row
+  channel and along the west band. `clean-signoff-8`'s routes of the
+  previous RTL had ended with none. From `71a89a3` the top's global route
+  may end with overflow for the detailed router to clear, and both tops
+  were started again from global routing. No top of this RTL has been
+  routed, repaired or signed off yet, so the own checks, the hand-off
+  views and the revision comparison have not run on it either.
+- `1be72f6` changes the top's ECO: clock gates keep their place when a
+  clock leaf is split (in `clean-signoff-8` a buffer ahead of two gates
+  made 96 registers 26 ps later, 52.4 ps of port skew against 50), and a
+  route that stops on DRT-1231 starts the ECO over in a fresh OpenROAD
+  with the named pin's net routed anew. Two trials that restarted only
+  the route, from the stopped run's database, began with about 13,700
+  violations against 2,272; starting the whole ECO over has not yet met
+  the stop.
+- `clean-signoff-8` (runs/clean-signoff-8.rst), at `ca268a6` with the
+  first three mends, gave SIGNOFF PASS for both slices; its base top's
+  ECO stopped on DRT-1231 and its final top failed sign-off on port skew
+  and on its record.
 
 The release below, made from the RTL before the mends, stands as it was
 recorded. Each level of each revision was signed off by the sign-off
@@ -138,16 +142,20 @@ git tag marks it.
 Open:
 
 - The mended RTL's sign-off at the top of both revisions, the own checks,
-  the hand-off views and the revision comparison (`clean-signoff-8`
-  reached neither top's SIGNOFF PASS, see above).
+  the hand-off views and the revision comparison: `clean-signoff-9`'s
+  global routes ended with overflow, and its tops were started again
+  (see above).
 - The ECO's stop on DRT-1231 (base slice in `clean-signoff-7`, base top
   in `clean-signoff-8`), each time at the SE or SI pin of a scan flop that
   the ECO did not touch, in the third iteration of its route. The slice's
-  ECO now avoids the route; the top's cannot (runs/clean-signoff-7.rst
-  lists the trials).
-- The final top's port skew in `clean-signoff-8`, 52.4 ps against 50,
-  and runs/signoff.csv, which still holds the tops' figures of the RTL
-  before the mends.
+  ECO avoids the route; the top's now starts over, untried on the stop
+  (runs/clean-signoff-7.rst and runs/clean-signoff-9.rst list the
+  trials).
+- runs/signoff.csv still holds the tops' figures of the RTL before the
+  mends; the tops' sign-off runs of `clean-signoff-9` were to renew them.
+- With both readies high, the full-rate case cannot see a missing
+  cross-port order guard; the held-ready and mixed-ready cases are the
+  check of the order.
 - CI runs `final_workload` at seed 1 only.
 - Limits of the new cases: the cross-port order case takes a slice's
   decision order from the order of its tag returns, which holds only with
@@ -336,7 +344,7 @@ off.
 | `make ci` | the test command (952 s in CI at `8a186bc`, before the walker preset bench, which takes 91 s here, was added): model tests, the register bridge bench, the walker preset bench, function checks of both levels and both revisions (`ci-final` runs the final revision's bench, every case), the slice flow through global placement with its constraint and floorplan checks, early constraint checks of both levels |
 | `make place` | both levels through detailed placement, with the slice views for the top |
 | `make route` | both levels to GDS (`REVISION=base` or `final`), each routed database mended by the threshold-voltage ECO and the hold, slew, capacitance, setup and clock-leaf ECO (up to four rounds, while the report shows a repair left to do, and a last swap round at the top); the slice's views from its final database |
-| `make signoff` | both revisions of both levels from a clean checkout to GDS, `signoff run` on each configuration, the hand-off views, the own checks, the revision comparison and a summary (hours, outside CI); the revisions run side by side, and the slice's sign-off while the top is built, but take turns at the top's router for memory |
+| `make signoff` | both revisions of both levels from a clean checkout to GDS, `signoff run` on each configuration, the hand-off views, the own checks, the revision comparison and a summary (hours, outside CI); the revisions run side by side, and the slice's sign-off while the top is built, but take turns at the top's router for memory; `SIGNOFF_RECORD=--record` makes the tops' runs renew their rows of runs/signoff.csv |
 | `make final` | the final revision's tree in build/final (`eco/apply.sh`) and the check of its generated sign-off configurations |
 | `make final-bench`, `make final-model` | the final revision's directed cases one by one, `final_decay` and `final_workload` among them (in CI and in `make signoff`; the rate goes to build/final/bench.txt), and its reference model and Murphi pipeline model |
 | `make bridge-bench` | the configuration bridge alone, with one synchronizer input delayed in each run, through each reset alone at every phase of a sweep (in CI) |
