@@ -3350,7 +3350,8 @@ module sabugal_tag_tb;
 
     response_order_held(1);
     response_order_mixed(600);
-    response_order_full_rate(0, 700);
+    for (int slice = 0; slice < 8; slice++)
+      response_order_full_rate(slice, 700);
   endtask
 
   // BACKING-MEMORY PATH
@@ -3645,15 +3646,16 @@ module sabugal_tag_tb;
     set_latency(60, 60);
   endtask
 
-  // Both ports offer a lookup of one slice every cycle, each lookup hits a
-  // set of its own, tag data returns 2 to 5 cycles after its read and both
-  // readies stay high. The port turn sends the slice's responses to the two
-  // ports in alternation. Over 3000 cycles after a start of 500 the slice
+  // Each slice in turn: both ports offer a lookup of that slice every
+  // cycle, each lookup hits a set of its own, tag data returns 2 to 5 cycles
+  // after its read and both readies stay high. The port turn sends the
+  // slice's responses to the two ports in alternation. Over 1000 cycles
+  // after a start of 300 the slice
   // must take 0.95 lookups a cycle or more, counted both at the pins and at
   // its tag reads, and keep its responses in decision order.
   localparam int  FULL_RATE_SETS = 64;           // sets of each port
-  localparam int  FULL_RATE_START = 500;
-  localparam int  FULL_RATE_WINDOW = 3000;
+  localparam int  FULL_RATE_START = 300;
+  localparam int  FULL_RATE_WINDOW = 1000;
   localparam real FULL_RATE_FLOOR = 0.95;
 
   // Walk the port's sets in turn, so each set has its tag write behind it
