@@ -66,7 +66,8 @@ Both ports offer a lookup of slice 0 in every cycle, each a hit of a set of
 its own, tag data returns 2 to 5 cycles after its read and both readies
 stay high. Over 3,000 cycles after a start of 500 the case counts the
 lookups taken at the pins and the slice's tag reads, judges the lower, and
-fails under 0.95 lookups a cycle. The order watch runs throughout.
+fails under 0.95 lookups a cycle. The order watch runs throughout. The
+figures below are of this first form, on slice 0 over 3,000 cycles.
 
 .. code-block:: text
 
@@ -94,6 +95,26 @@ order errors in the mixed-ready case (``slice 6: the response of port 1 id
 The other cases of the review run print the same lines as before the new
 case was added, on both seeds. The run takes about 21,300 cycles, against
 17,700 before.
+
+Every slice
+-----------
+
+Top sign-off's function checks at ``b3f1d23`` (lock, design, bench,
+coverage and mutants, run by hand on this host) passed, with two survivors.
+Survivor 24 is the event decode that ``make walker-bench`` catches.
+Survivor 13 inverts bit 1 of port 0's held count for slice 5 in the
+expectation that a lone response is leaving:
+
+.. code-block:: text
+
+   survivor 13 (all): rtl/ha_egress.v:113: u_ha0_egress.held_reg[11] inverted in 'held_reg[2*s +: 2] == 2'd1'
+
+It turns that expectation off for slice 5 alone, which a case on slice 0
+cannot see. ``2727157`` runs the case on each slice in turn, with a window
+of 1,000 cycles after a start of 300. On a copy of the RTL with survivor
+13's fault the review run fails (``full rate: slice 5 took 0.748 lookups a
+cycle``); on the RTL all eight slices take 1.000 at seeds 1 and 2, and the
+run takes about 29,000 cycles.
 
 What the case does not check
 ----------------------------
