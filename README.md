@@ -269,6 +269,11 @@ Open:
   and fails on hand copies of the RTL that carry either fault
   (runs/walker-bench-1.rst). The sign-off command's mutant check runs only
   the regular runs, so it still counts both as survivors.
+- The top's function checks at `b3f1d23` pass the mutant bars with two
+  survivors: 24, the same event decode as survivor 23 above, and 13, which
+  turns off the expectation that a lone response of slice 5 is leaving
+  port 0. The full-rate case now runs on every slice (`2727157`) and fails
+  on a copy of the RTL with survivor 13's fault (runs/two-port-rate-1.rst).
 
 Closed in this work:
 
