@@ -86,12 +86,26 @@ on a top of this RTL when this record was written:
 - a route that stops on DRT-1231 starts the ECO over in a fresh OpenROAD,
   with the named pin's net routed anew.
 
-For the second, two trials on a copy of clean-signoff-8's base top reached
-the stop again, at the same SI pin in the third iteration. Routing again
-from the stopped run's database, in the same process and then in a fresh
-one, began with 13,730 and 13,727 violations against the first run's
-2,272, and both trials were stopped. Starting the ECO over from its own
-input has not been tried on that stop.
+For the second, trials on a copy of clean-signoff-8's base top reached the
+stop again, each time at the same SI pin in the third iteration. Routing
+again from the stopped run's database, in the same process and then in a
+fresh one, began with 13,730 and 13,727 violations against the first
+run's 2,272, and both trials were stopped. With ``1be72f6`` the ECO
+started over in a fresh OpenROAD with that pin's net (``net13257``) among
+the 281 nets to route, and its route went past the stop:
+
+.. code-block:: text
+
+   [WARNING FLW-0974] Detailed route stopped on DRT-1231 at gen_request\[6\].u_req_arbiter.u_stage.spare_data_reg\[22\]$_DFFE_PP_/SI; the ECO runs again with the pin's net routed anew.
+   [INFO FLW-0960] ECO added 134 cells, resized 7, swapped 34 and moved 0, 281 nets to route again.
+   violations after iterations 0 to 3: 2272, 56, 40, 2
+   [INFO FLW-0961] Clean-up round 1: 1 nets with violations routed again: tag_rsp_data_1306_slice
+
+The route ended with 2 violations on one net at the slice edge, the net
+of clean-signoff-8's M6 short, and the trial was stopped in its first
+clean-up round to leave memory for the final top's route. The clean-up
+rounds and the fill did not run in this trial; on clean-signoff-8's base
+slice the moved code ran its no-route path to the written database.
 
 Not run
 -------

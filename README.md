@@ -111,8 +111,10 @@ top:
   route that stops on DRT-1231 starts the ECO over in a fresh OpenROAD
   with the named pin's net routed anew. Two trials that restarted only
   the route, from the stopped run's database, began with about 13,700
-  violations against 2,272; starting the whole ECO over has not yet met
-  the stop.
+  violations against 2,272. Starting the whole ECO over went past the
+  stop on a copy of `clean-signoff-8`'s base top (40 violations after
+  the third iteration, 2 at the end of the route); that trial was stopped
+  in its first clean-up round.
 - `clean-signoff-8` (runs/clean-signoff-8.rst), at `ca268a6` with the
   first three mends, gave SIGNOFF PASS for both slices; its base top's
   ECO stopped on DRT-1231 and its final top failed sign-off on port skew
@@ -148,9 +150,9 @@ Open:
 - The ECO's stop on DRT-1231 (base slice in `clean-signoff-7`, base top
   in `clean-signoff-8`), each time at the SE or SI pin of a scan flop that
   the ECO did not touch, in the third iteration of its route. The slice's
-  ECO avoids the route; the top's now starts over, untried on the stop
-  (runs/clean-signoff-7.rst and runs/clean-signoff-9.rst list the
-  trials).
+  ECO avoids the route; the top's now starts over with the pin's net
+  routed anew, which went past the stop in one trial (runs/clean-signoff-7.rst
+  and runs/clean-signoff-9.rst list the trials).
 - runs/signoff.csv still holds the tops' figures of the RTL before the
   mends; the tops' sign-off runs of `clean-signoff-9` were to renew them.
 - With both readies high, the full-rate case cannot see a missing
