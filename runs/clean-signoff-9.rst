@@ -98,9 +98,9 @@ the 281 nets to route, and its route went past the stop:
 
    [WARNING FLW-0974] Detailed route stopped on DRT-1231 at gen_request\[6\].u_req_arbiter.u_stage.spare_data_reg\[22\]$_DFFE_PP_/SI; the ECO runs again with the pin's net routed anew.
    [INFO FLW-0960] ECO added 134 cells, resized 7, swapped 34 and moved 0, 281 nets to route again.
-   violations after iterations 0 to 3: 2272, 56, 40, 2
    [INFO FLW-0961] Clean-up round 1: 1 nets with violations routed again: tag_rsp_data_1306_slice
 
+The first four iterations left 2,272, 56, 40 and 2 violations (DRT-0199).
 The route ended with 2 violations on one net at the slice edge, the net
 of clean-signoff-8's M6 short, and the trial was stopped in its first
 clean-up round to leave memory for the final top's route. The clean-up
