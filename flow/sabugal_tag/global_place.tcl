@@ -42,4 +42,76 @@ while {[llength $nets]} {
 }
 utl::info FLW 941 "Fabric region holds $cells hclk registers and clock gates, $moved moved into it."
 
+# FABRIC LOGIC
+# Logic whose every load is in the region, or is a port pin or port buffer
+# inside it, joins the region too, at the centre of its loads, working back
+# from the registers. With the registers alone moved, clean-signoff-9's base
+# top kept 317 of the 411 cells that load only hclk registers outside the
+# west band, and 145 nets between them and the region (82 in
+# clean-signoff-8) filled the row channel where it crosses the channel
+# between slice columns 0 and 1 (global routing overflow 232).
+proc inside_area {area x y} {
+    expr {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]}
+}
+set members [dict create]
+foreach inst [$group getInsts] {
+    dict set members [$inst getName] 1
+}
+set logic 0
+set added 1
+while {$added} {
+    set added 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[dict exists $members [$inst getName]] || [$master getType] ne "CORE" || [$master isSequential]
+            || [$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        set inside 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set other [$load getInst]
+                lassign [$other getLocation] x y
+                if {![dict exists $members [$other getName]] && !([$other isDoNotTouch] && [inside_area $area $x $y])} {
+                    set inside 0
+                    break
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                if {![inside_area $area [$box xMin] [$box yMin]]} {
+                    set inside 0
+                }
+            }
+            if {!$inside} {
+                break
+            }
+        }
+        if {!$inside || ![llength $xs]} {
+            continue
+        }
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        set x [expr {min(max($x, [$area xMin]), [$area xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$area yMin]), [$area yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        $group addInst $inst
+        dict set members [$inst getName] 1
+        incr logic
+        incr added
+    }
+}
+utl::info FLW 976 "Fabric region: $logic cells of hclk logic join it."
+
 source $::env(FLOW_LIB)/scan_stitch.tcl
