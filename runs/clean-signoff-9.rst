@@ -72,7 +72,42 @@ placements are no longer in wire length.
 detailed router and the ECO's clean-up rounds to clear, and both
 revisions were started again from global routing with
 ``make signoff-revision REVISION=... SIGNOFF_RECORD=--record`` (final at
-12:20, base at 12:37).
+12:20, base at 12:37). The final's route with the overflow allowed went on
+to the repairs after global routing, which worked slowly through the
+congested routes (730 buffers after 15,000 of 30,031 nets); both runs were
+stopped at about 14:30 for the fix below.
+
+The cause
+---------
+
+A study of the base top's databases against clean-signoff-8's found most
+of the extra demand in the row channel to come from the fabric domain:
+
+- global placement moved only the hclk registers and clock gates into the
+  fabric region on the west band (123 of 194 moved), and left the logic
+  between them where it was;
+- 411 cells load only hclk registers, and 317 of them stood outside the
+  west band, around the row channel under slice column 0
+  (``u_event_sync.word_reg`` at (17, 127) um drives gates at x 206 um that
+  feed ``u_ras_cause.log_record_reg``, moved to (17, 130) um);
+- nets that cross x = 160 um inside the row channel grew from 356 to 445,
+  145 of them with a pin in the fabric region (82 in clean-signoff-8), where
+  the channel holds about 440 tracks.
+
+In clean-signoff-8 the same registers sat near the north edge and their
+traffic went through the north band. The new RTL moved no logic into the
+channel itself (``u_response_order`` and the egresses stay in the north
+band, whose use is unchanged); the placement flipped.
+
+``8c370d9`` moves every cell whose loads are all in the fabric region, or
+are port pins or port buffers inside it, into the region with the
+registers, at the centre of its loads. On the base top's global placement
+it took 446 cells and cut the nets that cross x = 160 um with a pin in the
+row channel from 430 to 350 (321 in clean-signoff-8). Both tops were
+started again from global placement at ``8c370d9`` with
+``make route-sabugal_tag REVISION=...`` (14:32): 446 and 439 cells joined
+the region, and the legalized placements are shorter (HPWL 802,834 um base
+and 805,579 um final, against 824,430 and 828,967).
 
 ECO changes
 -----------

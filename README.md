@@ -100,11 +100,15 @@ top:
   rule on five and six nets, with an overflow of 232 (base) and 91
   (final) where the channel between slice columns 0 and 1 crosses the row
   channel and along the west band. `clean-signoff-8`'s routes of the
-  previous RTL had ended with none. From `71a89a3` the top's global route
-  may end with overflow for the detailed router to clear, and both tops
-  were started again from global routing. No top of this RTL has been
-  routed, repaired or signed off yet, so the own checks, the hand-off
-  views and the revision comparison have not run on it either.
+  previous RTL had ended with none. Most of the extra demand came from the
+  fabric domain: placement moved only the hclk registers into the fabric
+  region and left 317 of the 411 cells between them around the row
+  channel. `8c370d9` moves that logic into the region with its registers
+  (446 cells on the base top), and from `71a89a3` the top's global route
+  may end with overflow for the detailed router to clear. Both tops were
+  started again from global placement at `8c370d9`. No top of this RTL has
+  been routed, repaired or signed off yet, so the own checks, the
+  hand-off views and the revision comparison have not run on it either.
 - `1be72f6` changes the top's ECO: clock gates keep their place when a
   clock leaf is split (in `clean-signoff-8` a buffer ahead of two gates
   made 96 registers 26 ps later, 52.4 ps of port skew against 50), and a
@@ -145,8 +149,8 @@ Open:
 
 - The mended RTL's sign-off at the top of both revisions, the own checks,
   the hand-off views and the revision comparison: `clean-signoff-9`'s
-  global routes ended with overflow, and its tops were started again
-  (see above).
+  global routes ended with overflow, and its tops were started again from
+  global placement (see above).
 - The ECO's stop on DRT-1231 (base slice in `clean-signoff-7`, base top
   in `clean-signoff-8`), each time at the SE or SI pin of a scan flop that
   the ECO did not touch, in the third iteration of its route. The slice's
