@@ -512,6 +512,8 @@ Fabric region. Every ``hclk`` register and clock gate (194 at synthesis) is
 held in an inclusive region in the west band beside row 1, where the
 AHB-Lite, interrupt and ``hclk`` pins are, so that the ``hclk`` tree stays
 in the band. The register tree of ``hclk`` then has no leaf in the row
+channel. The logic whose every load is in the region joins it too (about
+440 cells), since its nets to the registers otherwise run through the row
 channel. The crossings to the core side are bounded to 1 ns
 (``constraints/sabugal_tag.sdc``).
 
