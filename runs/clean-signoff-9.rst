@@ -107,7 +107,19 @@ row channel from 430 to 350 (321 in clean-signoff-8). Both tops were
 started again from global placement at ``8c370d9`` with
 ``make route-sabugal_tag REVISION=...`` (14:32): 446 and 439 cells joined
 the region, and the legalized placements are shorter (HPWL 802,834 um base
-and 805,579 um final, against 824,430 and 828,967).
+and 805,579 um final, against 824,430 and 828,967). Both global routes
+then ended with no overflow, after dropping the trunk rule on six nets
+each, in about 55 minutes:
+
+.. code-block:: text
+
+   base:  Total  8382769  1499949  17.89%   0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 913895 um
+   final: Total  8382738  1503668  17.94%   0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 915003 um
+
+That is 4% less wire than clean-signoff-8's routes (953,037 and
+944,587 um).
 
 ECO changes
 -----------
@@ -146,5 +158,6 @@ Not run
 -------
 
 At the time of this record neither top had a detailed route, ECO or
-sign-off with this RTL, so the own checks, hand-off views and revision
-comparison did not run either.
+sign-off with this RTL; the detailed routes were to follow the global
+routes above. The own checks, hand-off views and revision comparison did
+not run either.
