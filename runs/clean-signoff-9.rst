@@ -119,7 +119,11 @@ each, in about 55 minutes:
    [INFO GRT-0018] Total wirelength: 915003 um
 
 That is 4% less wire than clean-signoff-8's routes (953,037 and
-944,587 um).
+944,587 um). The repair after global routing left no setup or hold miss on
+the estimated wires; the worst setup endpoint of the base top is in the
+new unit (+0.28 ps at ``u_response_order.port_reg[26]``), and the final's
+is ``scan_out[31]`` (+0.05 ps). The final top's detailed route began at
+15:42, and the base's waited for the router.
 
 ECO changes
 -----------
