@@ -123,7 +123,13 @@ That is 4% less wire than clean-signoff-8's routes (953,037 and
 the estimated wires; the worst setup endpoint of the base top is in the
 new unit (+0.28 ps at ``u_response_order.port_reg[26]``), and the final's
 is ``scan_out[31]`` (+0.05 ps). The final top's detailed route began at
-15:42, and the base's waited for the router.
+15:42 and ended at 16:14, in 37 minutes with a peak of 22 GB, with one
+violation left (9,869, 1,703, 866, 22 and 6 after its first five
+iterations, against 12,598, 2,297, 1,812, 592 and 452 in
+clean-signoff-8). After the fill and the threshold-voltage swaps (241
+cells) its report read setup +10.4 ps and hold -6.0 ps, which the ECO's
+hold repair is there to mend. Its ECO round then waited for the router,
+which the base top's detailed route had taken at 16:15.
 
 ECO changes
 -----------
@@ -161,7 +167,9 @@ slice the moved code ran its no-route path to the written database.
 Not run
 -------
 
-At the time of this record neither top had a detailed route, ECO or
-sign-off with this RTL; the detailed routes were to follow the global
-routes above. The own checks, hand-off views and revision comparison did
-not run either.
+When this record was last written (16:30) the final top's ECO round was
+waiting for the router and the base top's detailed route was running.
+Neither top had an ECO or a sign-off run with this RTL, and the own
+checks, hand-off views, revision comparison and renewal of
+runs/signoff.csv had not run. The session that ran this ends at 17:21 and
+stops its runs; the databases stay in the build folder.

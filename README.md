@@ -108,9 +108,12 @@ top:
   may end with overflow for the detailed router to clear. Both tops were
   started again from global placement at `8c370d9`, and both global
   routes then ended with no overflow (913,895 and 915,003 um of wire, 4%
-  less than in `clean-signoff-8`). No top of this RTL has been routed in
-  detail, repaired or signed off yet, so the own checks, the hand-off
-  views and the revision comparison have not run on it either.
+  less than in `clean-signoff-8`). The final top's detailed route then
+  ended in 37 minutes with one violation for the ECO's clean-up rounds,
+  and setup +10.4 ps and hold -6.0 ps before the ECO's hold repair. No top
+  of this RTL has been through its ECO or signed off yet, so the own
+  checks, the hand-off views and the revision comparison have not run on
+  it either.
 - `1be72f6` changes the top's ECO: clock gates keep their place when a
   clock leaf is split (in `clean-signoff-8` a buffer ahead of two gates
   made 96 registers 26 ps later, 52.4 ps of port skew against 50), and a
