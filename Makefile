@@ -120,10 +120,13 @@ TOP_ECO_ROUNDS := 1 2 3 4
 top_eco_metrics = build/sabugal_tag/logs/asap7/sabugal_tag/$(REVISION)/6_report.json
 top_eco_drc = build/sabugal_tag/reports/asap7/sabugal_tag/$(REVISION)/eco_repair_drc.rpt
 
-# The top's detailed route peaks at 27 GB (base) and 32 GB (final), and each
-# ECO round routes the whole top again, so the revisions take turns at the
-# router to stay within a 47 GB host (clean-signoff-5).
+# The top's detailed route peaks at 22 to 32 GB (clean-signoff-5,
+# clean-signoff-9), so it runs alone at the router to stay within a 47 GB
+# host. An ECO round peaks at 12 to 13 GB (clean-signoff-8), so the two
+# revisions' rounds share the router with each other, but not with a
+# detailed route.
 top_router = flock $(CURDIR)/build/sabugal_tag/router.lock
+top_eco_router = flock --shared $(CURDIR)/build/sabugal_tag/router.lock
 
 route-sabugal_tag: place-sabugal_tag
 	$(call orfs,sabugal_tag) $(CURDIR)/$(call results,sabugal_tag)/5_1_grt.odb
@@ -134,7 +137,7 @@ route-sabugal_tag: place-sabugal_tag
 		$(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt || exit 1; \
 		for round in $(TOP_ECO_ROUNDS); do \
 			rm -f $(top_eco_drc); \
-			$(top_router) $(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_round$$round || exit 1; \
+			$(top_eco_router) $(call orfs,sabugal_tag) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_round$$round || exit 1; \
 			if [ -f $(call results,sabugal_tag)/eco_repair.idle ]; then echo "ECO round $$round changed nothing, later rounds skipped"; break; fi; \
 			$(call orfs,sabugal_tag) do-6_report || exit 1; \
 			python3 scripts/eco_round_needed.py $(top_eco_metrics) $(top_eco_drc); \
