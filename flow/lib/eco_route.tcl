@@ -111,6 +111,74 @@ proc drc_nets {file} {
     return [dict keys $nets]
 }
 
+# SLICE EDGE VIAS
+# A top wire can climb to M7 on the first M7 track inside a slice's east
+# or west edge, which runs over the slice: the via's M6 enclosure then
+# reaches into the slice's M6 obstruction. The detailed router reports the
+# short but did not move the via in 30 iterations nor in two clean-up
+# rounds (clean-signoff-9, final top, 43 nm at the west edge of u_slice4).
+# For each such short, V6 is blocked over the short's width inside the
+# slice, 1 um above and below it, so that the net's new route takes
+# another track. No via of another net can stand there, since its
+# enclosure would make the same short. Returns the number of boxes.
+proc block_edge_vias {report} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set cut [$tech findLayer V6]
+    set dbu [$tech getDbUnitsPerMicron]
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set boxes [dict create]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $cut} {
+            dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+        }
+    }
+    set blocked 0
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+        if {![regexp {violation type: Short} [lindex $lines $i]]} {
+            continue
+        }
+        set srcs [lindex $lines [expr {$i + 1}]]
+        set where [lindex $lines [expr {$i + 2}]]
+        if {![string match *obstruction:* $srcs] || ![regexp {net:\S+} $srcs]} {
+            continue
+        }
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer M6} $where -> x1 y1 x2 y2]} {
+            continue
+        }
+        set x1 [expr {round($x1 * $dbu)}]
+        set x2 [expr {round($x2 * $dbu)}]
+        set y1 [expr {round($y1 * $dbu)}]
+        set y2 [expr {round($y2 * $dbu)}]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set slice [$inst getBBox]
+            if {$x2 <= [$slice xMin] || $x1 >= [$slice xMax] || $y2 <= [$slice yMin] || $y1 >= [$slice yMax]} {
+                continue
+            }
+            if {$x1 > [$slice xMin] + 100 && $x2 < [$slice xMax] - 100} {
+                continue
+            }
+            set left [expr {max($x1, [$slice xMin])}]
+            set right [expr {min($x2, [$slice xMax])}]
+            set box [list $left [expr {$y1 - 1000}] $right [expr {$y2 + 1000}]]
+            if {[dict exists $boxes $box]} {
+                continue
+            }
+            dict set boxes $box 1
+            odb::dbObstruction_create $block $cut {*}$box
+            utl::info FLW 977 "Slice edge via blocked on V6 at [$inst getName]: [expr {$left / double($dbu)}] to [expr {$right / double($dbu)}] um, around y [expr {$y1 / double($dbu)}] um."
+            incr blocked
+        }
+    }
+    return $blocked
+}
+
 # ROUTE, CLEAN-UP ROUNDS, FILL
 proc finish_eco {route_needed} {
     set block [ord::get_db_block]
@@ -152,6 +220,7 @@ proc finish_eco {route_needed} {
         set routed [lsort [lmap net $nets {$net getName}]]
         utl::info FLW 961 "Clean-up round $round: [llength $nets] nets with violations routed again: $routed"
         file copy -force $::env(REPORTS_DIR)/eco_repair_drc.rpt $::env(REPORTS_DIR)/eco_repair_drc_$round.rpt
+        block_edge_vias $::env(REPORTS_DIR)/eco_repair_drc.rpt
         global_route -start_incremental
         if {$routed eq $routed_before} {
             utl::info FLW 967 "The same nets as in the round before, created again for new guides."
