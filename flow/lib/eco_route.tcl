@@ -120,30 +120,23 @@ proc drc_nets {file} {
 # For each such short, V6 is blocked over the short's width inside the
 # slice, 1 um above and below it, so that the net's new route takes
 # another track. No via of another net can stand there, since its
-# enclosure would make the same short. Returns the number of boxes.
-proc block_edge_vias {report} {
+# enclosure would make the same short.
+# edge_shorts lists the M6 shorts between a net and an obstruction within
+# 0.1 um of a slice's east or west edge, from the router's report.
+proc edge_shorts {report} {
     set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set cut [$tech findLayer V6]
-    set dbu [$tech getDbUnitsPerMicron]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set channel [open $report]
     set lines [split [read $channel] "\n"]
     close $channel
-    set boxes [dict create]
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box getTechLayer] eq $cut} {
-            dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
-        }
-    }
-    set blocked 0
+    set shorts {}
     for {set i 0} {$i < [llength $lines]} {incr i} {
         if {![regexp {violation type: Short} [lindex $lines $i]]} {
             continue
         }
         set srcs [lindex $lines [expr {$i + 1}]]
         set where [lindex $lines [expr {$i + 2}]]
-        if {![string match *obstruction:* $srcs] || ![regexp {net:\S+} $srcs]} {
+        if {![string match *obstruction:* $srcs] || ![regexp {net:(\S+)} $srcs -> name]} {
             continue
         }
         if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer M6} $where -> x1 y1 x2 y2]} {
@@ -161,22 +154,96 @@ proc block_edge_vias {report} {
             if {$x2 <= [$slice xMin] || $x1 >= [$slice xMax] || $y2 <= [$slice yMin] || $y1 >= [$slice yMax]} {
                 continue
             }
-            if {$x1 > [$slice xMin] + 100 && $x2 < [$slice xMax] - 100} {
-                continue
+            if {$x1 <= [$slice xMin] + 100} {
+                lappend shorts [list $name $inst west [$slice xMin] $x1 $y1 $x2 $y2]
+            } elseif {$x2 >= [$slice xMax] - 100} {
+                lappend shorts [list $name $inst east [$slice xMax] $x1 $y1 $x2 $y2]
             }
-            set left [expr {max($x1, [$slice xMin])}]
-            set right [expr {min($x2, [$slice xMax])}]
-            set box [list $left [expr {$y1 - 1000}] $right [expr {$y2 + 1000}]]
-            if {[dict exists $boxes $box]} {
-                continue
-            }
-            dict set boxes $box 1
-            odb::dbObstruction_create $block $cut {*}$box
-            utl::info FLW 977 "Slice edge via blocked on V6 at [$inst getName]: [expr {$left / double($dbu)}] to [expr {$right / double($dbu)}] um, around y [expr {$y1 / double($dbu)}] um."
-            incr blocked
         }
     }
+    return $shorts
+}
+
+# block_edge_vias returns the number of boxes.
+proc block_edge_vias {report} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set cut [$tech findLayer V6]
+    set dbu [$tech getDbUnitsPerMicron]
+    set boxes [dict create]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $cut} {
+            dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+        }
+    }
+    set blocked 0
+    foreach short [edge_shorts $report] {
+        lassign $short name inst side edge x1 y1 x2 y2
+        set slice [$inst getBBox]
+        set left [expr {max($x1, [$slice xMin])}]
+        set right [expr {min($x2, [$slice xMax])}]
+        set box [list $left [expr {$y1 - 1000}] $right [expr {$y2 + 1000}]]
+        if {[dict exists $boxes $box]} {
+            continue
+        }
+        dict set boxes $box 1
+        odb::dbObstruction_create $block $cut {*}$box
+        utl::info FLW 977 "Slice edge via blocked on V6 at [$inst getName]: [expr {$left / double($dbu)}] to [expr {$right / double($dbu)}] um, around y [expr {$y1 / double($dbu)}] um."
+        incr blocked
+    }
     return $blocked
+}
+
+# The V6 block alone did not move the via (clean-signoff-9): the global
+# router's guides put the net's M7 run and its via from M6 into the gcell
+# column that holds the slice edge, whose M7 tracks all lie over the
+# slice. Each M6 or M7 guide of the net that is one gcell wide and holds
+# the edge gets a copy in the column next to it outside the slice, so that the detailed router can
+# climb to M7 on a track outside the slice. Returns the number of guides
+# added.
+proc widen_edge_guides {report} {
+    set block [ord::get_db_block]
+    set added 0
+    set done [dict create]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set gcell [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    foreach short [edge_shorts $report] {
+        lassign $short name inst side edge
+        if {[dict exists $done $name]} {
+            continue
+        }
+        dict set done $name 1
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            if {[$layer getName] ni {M6 M7}} {
+                continue
+            }
+            set box [$guide getBox]
+            set width [expr {[$box xMax] - [$box xMin]}]
+            if {[$box xMin] > $edge || [$box xMax] <= $edge || $width > $gcell} {
+                continue
+            }
+            if {$side eq "west"} {
+                set left [expr {[$box xMin] - $width}]
+                set right [$box xMin]
+            } else {
+                set left [$box xMax]
+                set right [expr {[$box xMax] + $width}]
+            }
+            set rect [odb::Rect]
+            $rect init $left [$box yMin] $right [$box yMax]
+            odb::dbGuide_create $net $layer [$guide getViaLayer] $rect 0
+            incr added
+        }
+        utl::info FLW 978 "Guides of $name widened outside the $side edge of [$inst getName]."
+    }
+    return $added
 }
 
 # ROUTE, CLEAN-UP ROUNDS, FILL
@@ -232,6 +299,7 @@ proc finish_eco {route_needed} {
             }
         }
         global_route -end_incremental
+        widen_edge_guides $::env(REPORTS_DIR)/eco_repair_drc_$round.rpt
         set routed_before $routed
         route_eco
     }
