@@ -289,9 +289,13 @@ proc finish_eco {route_needed} {
         file copy -force $::env(REPORTS_DIR)/eco_repair_drc.rpt $::env(REPORTS_DIR)/eco_repair_drc_$round.rpt
         block_edge_vias $::env(REPORTS_DIR)/eco_repair_drc.rpt
         global_route -start_incremental
+        # A net with a short at a slice edge keeps its widened guides and is
+        # not created again: in clean-signoff-9 the router crashed (signal
+        # 11) twice, in the third iteration after creating such a net again.
         if {$routed eq $routed_before} {
-            utl::info FLW 967 "The same nets as in the round before, created again for new guides."
-            set nets [lmap net $nets {create_again $net}]
+            set edge_nets [lsort -unique [lmap short [edge_shorts $::env(REPORTS_DIR)/eco_repair_drc.rpt] {lindex $short 0}]]
+            utl::info FLW 967 "The same nets as in the round before, created again for new guides, except those with a short at a slice edge: $edge_nets"
+            set nets [lmap net $nets {expr {[$net getName] in $edge_nets ? $net : [create_again $net]}}]
         }
         foreach net $nets {
             if {[$net getWire] ne "NULL"} {
