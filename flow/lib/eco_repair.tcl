@@ -174,7 +174,10 @@ foreach name [kept_slew_drivers] {
 }
 utl::info FLW 969 "Detoured tag nets created again: [dict size $detoured] ([dict keys $detoured])."
 
-foreach {round pattern replacement} {1 {_ASAP7_75t_[RL]$} _ASAP7_75t_SL 2 {^BUFx(2|4)_} BUFx6f_} {
+# A third round takes BUFx6f to BUFx12f: in clean-signoff-9 the base top's
+# port buffer of tag_rsp_data[1303], a BUFx6f in SLVT in the south band,
+# gave 326 ps of slew at SS at u_slice5's pin 131 um north, against 320.
+foreach {round pattern replacement} {1 {_ASAP7_75t_[RL]$} _ASAP7_75t_SL 2 {^BUFx(2|4)_} BUFx6f_ 3 {^BUFx6f_} BUFx12f_} {
     set swapped 0
     foreach name [kept_slew_drivers] {
         set inst [$block findInst $name]
@@ -320,6 +323,62 @@ if {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100
+
+# HOLD AT KEPT TAG PINS
+# Repair leaves the tag nets alone (port_buffers.tcl), so a hold miss at a
+# slice pin that a port buffer drives directly stays: in clean-signoff-9
+# the base top read -1.0 ps at FF from tag_rd_ready[1] to
+# u_slice1/tag_rd_ready (RSZ-0064 in four rounds; -4.7 ps in the flow's
+# report). Each slice input on a kept net that a port buffer drives, with
+# a hold miss here and setup slack over 100 ps, gets a buffer of its own
+# beside the pin, on a kept net of its own.
+set kept_hold 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || ![$net isDoNotTouch]} {
+            continue
+        }
+        set driven 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match port_buffer_* [[$other getInst] getName]]} {
+                set driven 1
+            }
+        }
+        if {!$driven} {
+            continue
+        }
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins $pin_name]
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "" || $setup eq "" || $hold >= 0 || $setup <= 100} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        $net setDoNotTouch 0
+        # insert_buffer appends a number to the name that it is given.
+        set inserted [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin_name] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name kept_hold_buffer_$kept_hold]
+        set buffer [$block findInst [get_full_name $inserted]]
+        if {$buffer eq "NULL"} {
+            error "No buffer was inserted at $pin_name."
+        }
+        $net setDoNotTouch 1
+        foreach buffer_pin [$buffer getITerms] {
+            if {[$buffer_pin isOutputSignal]} {
+                [$buffer_pin getNet] setDoNotTouch 1
+            }
+        }
+        utl::info FLW 979 "Kept tag pin $pin_name: hold slack $hold ps, setup slack $setup ps, buffer [$buffer getName]."
+        incr kept_hold
+    }
+}
 
 # LEGALIZE
 # Cells of the routed design are locked while the new and resized ones find
