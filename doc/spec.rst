@@ -486,6 +486,10 @@ slice pin; a slice output drives its buffer, which drives the port. Row 1's
 inputs get a BUFx4, since each drives about 120 um of M7 north over row 0,
 and every other tag port a BUFx2. The buffers are fixed and their nets are
 kept from repair, so row 1's nets stay plain M7 wires after their buffer.
+Where an input still misses hold at its slice pin after the routed
+database's repair, the ECO puts one more buffer on the kept net within a
+few um of that pin (``flow/lib/eco_repair.tcl``); the floorplan check
+allows it within 5 um.
 
 Row 1 repeaters. A row 1 output drives the M7 wire over row 0 itself. In
 top-route-5 those nets carried 22 to 30 fF of wire against the slice's

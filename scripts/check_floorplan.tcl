@@ -479,6 +479,7 @@ if {$design eq "sabugal_tag"} {
     set tag_ports 0
     set farthest 0.0
     set repeated 0
+    set held 0
     set farthest_repeater 0.0
     set row0_top [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMax}]]
     set row1_bottom [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMin}]]
@@ -512,10 +513,36 @@ if {$design eq "sabugal_tag"} {
             }
             set inner [[$repeater findITerm A] getNet]
         }
+        # An input whose slice pin missed hold passes one kept hold buffer
+        # (flow/lib/eco_repair.tcl) within 5 um of that pin.
+        set hold_buffer ""
+        if {[$bterm getIoType] eq "INPUT" && [llength [$inner getITerms]] == 2} {
+            foreach iterm [$inner getITerms] {
+                if {[string match {kept_hold_buffer_*} [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                    set hold_buffer [$iterm getInst]
+                }
+            }
+        }
+        if {$hold_buffer ne ""} {
+            set inner [[$hold_buffer findITerm Y] getNet]
+        }
         set slice_pins {}
         foreach iterm [$inner getITerms] {
             if {[[[$iterm getInst] getMaster] isBlock]} {
                 lappend slice_pins $iterm
+            }
+        }
+        if {$hold_buffer ne ""} {
+            incr held
+            if {[llength $slice_pins] != 1} {
+                lappend bad_buffers "[$bterm getName]: hold buffer [$hold_buffer getName] drives [llength $slice_pins] slice pins"
+                continue
+            }
+            lassign [[lindex $slice_pins 0] getAvgXY] found slice_x slice_y
+            set box [$hold_buffer getBBox]
+            set hold_reach [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $slice_x) + abs(([$box yMin] + [$box yMax]) / 2 - $slice_y)}]]
+            if {$hold_reach > 5.0} {
+                lappend bad_buffers [format "%s: hold buffer %s %.2f um from its slice pin" [$bterm getName] [$hold_buffer getName] $hold_reach]
             }
         }
         if {$repeater ne "" && [llength $slice_pins] == 1} {
@@ -545,8 +572,8 @@ if {$design eq "sabugal_tag"} {
         }
     }
     result [expr {$tag_ports > 0 && ![llength $bad_buffers]}] port_buffers \
-        [format "%d tag ports, %d without a proper buffer %s, farthest buffer %.2f um across from its pin, %d row 1 outputs repeated, farthest repeater %.2f um across from its slice pin" \
-            $tag_ports [llength $bad_buffers] [lrange $bad_buffers 0 3] $farthest $repeated $farthest_repeater]
+        [format "%d tag ports, %d without a proper buffer %s, farthest buffer %.2f um across from its pin, %d row 1 outputs repeated, farthest repeater %.2f um across from its slice pin, %d inputs through a hold buffer" \
+            $tag_ports [llength $bad_buffers] [lrange $bad_buffers 0 3] $farthest $repeated $farthest_repeater $held]
 
     set region [$block findRegion fabric]
     if {$region eq "NULL"} {
