@@ -72,4 +72,4 @@ clean-signoff-7,2026-12-24,ee90c27,both levels and revisions,make signoff from a
 walker-bench-1,2026-12-25,1dc7d6e,both levels,make walker-bench (+test=scrub_wrap on a WALKER_PRESET build): passes on the RTL in 91 s; fails on hand copies of slice survivor 1 (REGION_COUNTS 0xaaaa not 0x5555) and top survivor 23 (CAUSE 0 after slice 1 wraps),-,-,-,-,-,-,-,-
 clean-signoff-8,2026-12-25,ca268a6,both levels and revisions,make signoff from a fresh clone (8a186bc brought to ca268a6 before any ECO): base slice SIGNOFF PASS with 29 passed (figures in this row) and final slice SIGNOFF PASS with 30 passed (setup +18.8 ps; IR 0.63%); base slice ECO one slew swap and no route; base top ECO stopped on DRT-1231 at a scan flop SI pin; final top SIGNOFF FAIL on clocks (port skew 52.4 ps against 50),14.9,0.0,9.1,0,0,16418,56.5,46997
 two-port-rate-1,2026-12-25,b3f1d23,both levels,bench: one slice fed from both ports with both readies high takes 1.000 lookups a cycle with the order kept (0.575 before 4562111); review backpressure stress and workload runs pass (534.3 lookups per us; hit latency 7); 4562111's path from hax_rsp_ready missed setup by 286.6 ps at the base top's placement,-,-,-,-,-,-,-,-
-clean-signoff-9,2026-12-25,b3f1d23,both levels and revisions,make signoff SIGNOFF_RECORD=--record in a copy of clean-signoff-8's build folder: base slice SIGNOFF PASS with 29 passed (figures in this row) and final slice SIGNOFF PASS with 30 passed; both tops' global routes ended on GRT-0116 (overflow 232 base and 91 final); restarted from global placement at 8c370d9 (fabric logic in its region) both global routes ended with no overflow and the final top's detailed route with 1 violation; no top ECO or sign-off in this run,14.9,0.0,9.1,0,0,16418,56.5,46997
+clean-signoff-9,2026-12-25,b3f1d23 to eeee7dd,both levels and revisions,"make signoff SIGNOFF_RECORD=--record in a copy of clean-signoff-8's build folder, continued at 339821e and finished by scripts: base slice SIGNOFF PASS 29 passed and final slice SIGNOFF PASS 30 passed; tops restarted from global placement at 8c370d9 with no overflow; base top SIGNOFF PASS 29 passed after a fifth ECO round of eeee7dd (figures in this row; IR 1.54%, 303.2 mW); final top's first ECO round kept an M6 short at a slice edge and its router crashed twice, its second round of eeee7dd routed clean and its sign-off had not ended at 23:10",3.7,0.0,9.7,0,0,-,-,24516

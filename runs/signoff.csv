@@ -2,19 +2,19 @@ name,figure,value
 sabugal_tag,bench_cycles,12969
 sabugal_tag,bench_hit_latency_cycles,7
 sabugal_tag,bench_slice_lookups_per_us,534.3
-sabugal_tag,cell_area_um2,3164.44
+sabugal_tag,cell_area_um2,3326.12
 sabugal_tag,core_area_um2,172109
 sabugal_tag,die_area_um2,176084
 sabugal_tag,excepted_endpoints,548
 sabugal_tag,exceptions,8
-sabugal_tag,hold_slack_ns,0.008334
+sabugal_tag,hold_slack_ns,0.009721
 sabugal_tag,max_delays_ns,1
 sabugal_tag,period_ns,1
-sabugal_tag,power_mw,301.601
-sabugal_tag,setup_slack_ns,0.025613
-sabugal_tag,synth_cells,12163
-sabugal_tag,timed_endpoints,22708
-sabugal_tag,wire_length_um,887680
+sabugal_tag,power_mw,303.22
+sabugal_tag,setup_slack_ns,0.003748
+sabugal_tag,synth_cells,12598
+sabugal_tag,timed_endpoints,23086
+sabugal_tag,wire_length_um,856698
 sabugal_tag_final,bench_cycles,12969
 sabugal_tag_final,bench_hit_latency_cycles,7
 sabugal_tag_final,bench_slice_lookups_per_us,534.3

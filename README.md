@@ -88,32 +88,54 @@ in both revisions:
 Each has a bench case that fails on the RTL before the mend and passes
 after it (`1c7bcec`, `b2b8d1f`, `make bridge-bench` and `4ddd562`). The
 figures in the table above, and the sign-off verdicts below, are of the
-RTL before these commits. The mended RTL is not yet signed off at the
-top:
+RTL before these commits. The mended RTL is signed off at both slices
+and at the base top, not yet at the final top:
 
 - `clean-signoff-9` (runs/clean-signoff-9.rst), `make signoff
   SIGNOFF_RECORD=--record` at `b3f1d23` in a copy of `clean-signoff-8`'s
-  build folder, gave SIGNOFF PASS for both slices with the new bench
-  (base 29 passed, setup +14.9 ps, hold +9.1 ps, IR 0.80%; final 30
-  passed, setup +18.8 ps, hold +9.9 ps, IR 0.63%).
-- Both tops' global routes ended on GRT-0116 after dropping the trunk
-  rule on five and six nets, with an overflow of 232 (base) and 91
-  (final) where the channel between slice columns 0 and 1 crosses the row
-  channel and along the west band. `clean-signoff-8`'s routes of the
-  previous RTL had ended with none. Most of the extra demand came from the
-  fabric domain: placement moved only the hclk registers into the fabric
-  region and left 317 of the 411 cells between them around the row
-  channel. `8c370d9` moves that logic into the region with its registers
-  (446 cells on the base top), and from `71a89a3` the top's global route
-  may end with overflow for the detailed router to clear. Both tops were
-  started again from global placement at `8c370d9`, and both global
-  routes then ended with no overflow (913,895 and 915,003 um of wire, 4%
-  less than in `clean-signoff-8`). The final top's detailed route then
-  ended in 37 minutes with one violation for the ECO's clean-up rounds,
-  and setup +10.4 ps and hold -6.0 ps before the ECO's hold repair. No top
-  of this RTL has been through its ECO or signed off yet, so the own
-  checks, the hand-off views and the revision comparison have not run on
-  it either.
+  build folder, continued at `339821e` in a fresh clone on the same
+  folder (a continuation, not a clean run). Both slices: SIGNOFF PASS
+  with the new bench (base 29 passed, setup +14.9 ps, hold +9.1 ps, IR
+  0.80%; final 30 passed, setup +18.8 ps, hold +9.9 ps, IR 0.63%).
+- Both tops' first global routes ended on GRT-0116 (overflow 232 base,
+  91 final): placement had left the fabric domain's logic around the row
+  channel. `8c370d9` moves it into the fabric region with its registers,
+  and both tops, started again from global placement, routed globally
+  with no overflow (913,895 and 915,003 um, 4% less wire than
+  `clean-signoff-8`). The base top's detailed route ended with no
+  violation, the final's with one.
+- Base top, mended RTL: SIGNOFF PASS, 29 passed (setup +3.7 ps at SS,
+  hold +9.7 ps at FF, IR 1.54%, 303.2 mW, clock slew 45.1 ps at TT, port
+  skew 32.5 ps), recorded into runs/signoff.csv. It took four ECO rounds
+  of the make and a fifth run by a script outside the repository with
+  `eeee7dd`: the sign-off after the fourth round had failed on 326 ps of
+  slew at `u_slice5/tag_rsp_data[23]` (limit 320) and -1.0 ps of hold at
+  `u_slice1/tag_rd_ready`, both on kept tag nets that the ECO could not
+  repair before. Own checks on it: floorplan (with `9779367`), SLVT share,
+  scan shift and the four-state reset check pass; flat timing fails
+  (insertion 635.6 ps and skew 101.9 ps at SS, setup -35.7 ps at SS, hold
+  -0.5 ps at FF) and the trunk check fails (paths from the split 11.4%
+  apart), both listed in signoff/pending. Its hand-off views were being
+  written when this was recorded.
+- Final top, mended RTL: not signed off yet. Its first ECO round left one
+  M6 short at the west edge of `u_slice4` through the router's iterations
+  and clean-up rounds, and the router crashed twice (signal 11) after
+  creating that net again; the fixes below routed the net outside the
+  slice. The make's step then stopped on an edit of `eco_repair.tcl` made
+  while it ran, after it had written its database, and the rest was taken
+  on by a script outside the repository: a second round, which routed
+  with no violation, then the last swap round, sign-off, views and own
+  checks, still running when this was recorded. The revision comparison
+  and the summary have not run on the mended RTL.
+- ECO changes from this run: clean-up rounds widen the guides of a net
+  with an M6 short at a slice's east or west edge into the gcell column
+  outside the slice (`78b3a59`; V6 blocked there too, `c2f273a`, which
+  alone did not move the via) and no longer create such a net again
+  (`270eb74`, the router crashed twice after doing so); tag port buffers
+  go to BUFx12f after BUFx6f where slew is left, and a slice input on a
+  kept tag net that misses hold gets a buffer of its own beside the pin
+  (`eeee7dd`; the floorplan check allows it within 5 um, `9779367`). The
+  two revisions' ECO rounds share the router lock (`850c44b`).
 - `1be72f6` changes the top's ECO: clock gates keep their place when a
   clock leaf is split (in `clean-signoff-8` a buffer ahead of two gates
   made 96 registers 26 ps later, 52.4 ps of port skew against 50), and a
@@ -152,18 +174,25 @@ git tag marks it.
 
 Open:
 
-- The mended RTL's sign-off at the top of both revisions, the own checks,
-  the hand-off views and the revision comparison: `clean-signoff-9`'s
-  global routes ended with overflow, and its tops were started again from
-  global placement (see above).
+- The final top's sign-off with the mended RTL, the base top's hand-off
+  views, and the revision comparison and summary of `make signoff`
+  (runs/clean-signoff-9.rst says where each stood). The base top needed a
+  fifth ECO round run outside the make, so no single `make signoff` has
+  yet signed off the mended RTL.
+- The router's clean-up rounds at a slice edge: the M6 short that
+  clean-signoff-8's base top and clean-signoff-9's final top ended on
+  comes from global routing guides that hold a net's climb to M7 in the
+  gcell column over the slice edge. The ECO now widens such a net's
+  guides; the floorplan does not yet keep the global router from making
+  them.
 - The ECO's stop on DRT-1231 (base slice in `clean-signoff-7`, base top
   in `clean-signoff-8`), each time at the SE or SI pin of a scan flop that
   the ECO did not touch, in the third iteration of its route. The slice's
   ECO avoids the route; the top's now starts over with the pin's net
   routed anew, which went past the stop in one trial (runs/clean-signoff-7.rst
   and runs/clean-signoff-9.rst list the trials).
-- runs/signoff.csv still holds the tops' figures of the RTL before the
-  mends; the tops' sign-off runs of `clean-signoff-9` were to renew them.
+- runs/signoff.csv holds the base top's figures of the mended RTL
+  (`clean-signoff-9`) and the final top's of the RTL before the mends.
 - With both readies high, the full-rate case cannot see a missing
   cross-port order guard; the held-ready and mixed-ready cases are the
   check of the order.
