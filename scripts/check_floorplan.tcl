@@ -470,8 +470,9 @@ result [expr {![llength $wrong]}] pin_sides "[llength $wrong] pins off their edg
 # PORT BUFFERS AND FABRIC REGION
 # At the top, every tag port drives or is driven by exactly one buffer, which
 # lies in the band below row 0 within 1 um of the pin across, and whose other
-# side reaches exactly one slice pin. Every hclk register and clock gate lies
-# in the fabric region.
+# side reaches exactly one slice pin, through a row 1 repeater or, on an
+# input, a kept hold buffer where the ECO put one. Every hclk register and
+# clock gate lies in the fabric region.
 
 if {$design eq "sabugal_tag"} {
     set slice_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
