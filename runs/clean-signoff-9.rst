@@ -339,11 +339,15 @@ has run on the mended RTL.
 Not run
 -------
 
-When this record was last written (23:10): the final top's last swap
-round, sign-off, views and own checks were running after its second ECO
-round; the base top's hand-off views were being written; the revision
-comparison and summary had not run. Weaknesses seen in this run and not
-settled: the router's report named a short that the written database does
-not hold; the router crashed twice after a net was created again; the
-floorplan does not keep the global router from putting a net's climb to
-M7 in a gcell over a slice edge.
+The machine running this build stopped at about 23:15, with the final
+top's last swap round, sign-off, views and own checks running after its
+second ECO round, and the base top's hand-off views being written. The
+build folder was lost with it, so neither result was read: the final top
+has no sign-off verdict from this run, the base top's hand-off views were
+not written, and the revision comparison and summary did not run. The
+base top's SIGNOFF PASS above stands as a record of that database only;
+runs/clean-signoff-10.rst builds every level again from a clean clone.
+Weaknesses seen in this run and not settled: the router's report named a
+short that the written database does not hold; the router crashed twice
+after a net was created again; the floorplan does not keep the global
+router from putting a net's climb to M7 in a gcell over a slice edge.

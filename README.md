@@ -89,7 +89,24 @@ Each has a bench case that fails on the RTL before the mend and passes
 after it (`1c7bcec`, `b2b8d1f`, `make bridge-bench` and `4ddd562`). The
 figures in the table above, and the sign-off verdicts below, are of the
 RTL before these commits. The mended RTL is signed off at both slices
-and at the base top, not yet at the final top:
+(in two runs) and at the base top (in one run that needed a round outside
+the make), not yet at the final top:
+
+- `clean-signoff-10` (runs/clean-signoff-10.rst), `make signoff
+  SIGNOFF_RECORD=--record` from a clean clone at `ebad14d` with an empty
+  build folder, started at 23:17 on 2026-12-25 on a new host (the host of
+  `clean-signoff-9` had stopped and its build folder was lost). Both
+  slices: SIGNOFF PASS, with the figures of `clean-signoff-9` (base 29
+  passed, final 30 passed). The tops' global routes took 99 and 96
+  minutes, most of it spent by the global router dropping the trunk's
+  non-default rule one net at a time and starting its iterations over
+  after each; the run was stopped at 04:30, with the final top in
+  detailed routing, since neither top could reach sign-off within the
+  host's session. A trial hook (`flow/sabugal_tag/global_route.tcl`, not
+  used by the flow) routes globally with the rule off and puts it back:
+  110 s instead of 4,798 s on the base top, no overflow, but the trunk
+  routes differently and the repairs after it left -9.7 ps of hold at a
+  kept tag input.
 
 - `clean-signoff-9` (runs/clean-signoff-9.rst), `make signoff
   SIGNOFF_RECORD=--record` at `b3f1d23` in a copy of `clean-signoff-8`'s
@@ -115,8 +132,8 @@ and at the base top, not yet at the final top:
   scan shift and the four-state reset check pass; flat timing fails
   (insertion 635.6 ps and skew 101.9 ps at SS, setup -35.7 ps at SS, hold
   -0.5 ps at FF) and the trunk check fails (paths from the split 11.4%
-  apart), both listed in signoff/pending. Its hand-off views were being
-  written when this was recorded.
+  apart), both listed in signoff/pending. Its hand-off views were not
+  written (the host stopped).
 - Final top, mended RTL: not signed off yet. Its first ECO round left one
   M6 short at the west edge of `u_slice4` through the router's iterations
   and clean-up rounds, and the router crashed twice (signal 11) after
@@ -125,8 +142,10 @@ and at the base top, not yet at the final top:
   while it ran, after it had written its database, and the rest was taken
   on by a script outside the repository: a second round, which routed
   with no violation, then the last swap round, sign-off, views and own
-  checks, still running when this was recorded. The revision comparison
-  and the summary have not run on the mended RTL.
+  checks. The host stopped while these ran and the build folder was lost,
+  so the final top has no verdict from this run, the base top's hand-off
+  views were not written, and the revision comparison and the summary
+  did not run.
 - ECO changes from this run: clean-up rounds widen the guides of a net
   with an M6 short at a slice's east or west edge into the gcell column
   outside the slice (`78b3a59`; V6 blocked there too, `c2f273a`, which
@@ -174,11 +193,15 @@ git tag marks it.
 
 Open:
 
-- The final top's sign-off with the mended RTL, the base top's hand-off
-  views, and the revision comparison and summary of `make signoff`
-  (runs/clean-signoff-9.rst says where each stood). The base top needed a
-  fifth ECO round run outside the make, so no single `make signoff` has
-  yet signed off the mended RTL.
+- The final top's sign-off with the mended RTL, both tops' hand-off
+  views, and the revision comparison and summary of `make signoff`. The
+  base top needed a fifth ECO round run outside the make, so no single
+  `make signoff` has yet signed off the mended RTL, and the last one
+  (`clean-signoff-10`) was stopped before the tops' detailed routes ended.
+  A whole `make signoff` takes longer than one session of its host: about
+  2 h 20 min to the slices' views, 30 minutes to the tops' trees, 1 h 40
+  min of global routing, two detailed routes in turn and the ECO rounds
+  and sign-off after them.
 - The router's clean-up rounds at a slice edge: the M6 short that
   clean-signoff-8's base top and clean-signoff-9's final top ended on
   comes from global routing guides that hold a net's climb to M7 in the
