@@ -76,35 +76,68 @@ M6 and M7 (``flow/sabugal_tag/clock_trunk.tcl``), about 4.5 tracks of
 restarts; the fix (pull request #11021) is not in this build, whose
 ``global_route`` has no option to bound them.
 
-Two trials on clean-signoff-10's base ``4_cts.odb``, each the flow's
-``do-5_1_grt`` step in a folder of its own under /var/cache:
+Trials on clean-signoff-10's ``4_cts.odb`` of each top, each the flow's
+``do-5_1_grt`` step with a PRE_GLOBAL_ROUTE_TCL on make's command line,
+in a folder of its own under /var/cache (3 or 4 threads):
 
-========================== =============== =============== ===============
-figure                     flow            rule off        rule off, back
-========================== =============== =============== ===============
-global_route               4,798 s         90 s            110 s
-overflow at the end        0               0               0
-wire (GRT-0018)            913,895 um      907,872 um      907,872 um
-setup after the repairs    -1.2 ps         -8.9 ps         -3.6 ps
-hold after the repairs     +15.0 ps        -5.8 ps         -9.7 ps
-========================== =============== =============== ===============
+- "rule off": the rule taken off all 19 nets for the whole step;
+- "off, back": the rule taken off for the full global route only and
+  put back on the same nets as soon as it ends, before the estimates and
+  repairs;
+- "clock range": as "off, back", with ``set_routing_layers -clock M6-M7``
+  for that route. It gave the same routes as "off, back" to the last
+  track (1,496,049 of usage, 907,872 um), so the clock layer range does
+  not hold these nets;
+- "one track": ``flow/sabugal_tag/global_route.tcl``, the nets on a rule
+  of one track (0.032 um wide at 0.032 um spacing) on M6 and M7 for the
+  full route, and their own rule put back as soon as it ends.
 
-"Rule off" took the rule off all 19 nets for the whole step. "Rule off,
-back" is ``flow/sabugal_tag/global_route.tcl`` as PRE_GLOBAL_ROUTE_TCL
-(on make's command line; the flow does not use it): the full global
-route runs with the rule off and the rule is put back on the same nets as
-soon as it ends, before the estimates and repairs. The whole step took
-755 s with 4 threads, against about 6,000 s. Its worst hold after the
-repairs is at a kept tag net, ``tag_rd_ready[0]`` into ``u_slice0``
-(-9.7 ps), which the repairs after global routing do not touch and the
-top's ECO mends with a buffer beside the slice pin (``eeee7dd``); the
-clock reaches ``u_slice0/clk`` through ``clktrunk_row`` with 38 ps of
-wire delay on that path's corner, so the trunk's global route, and with
-it the slices' clock arrival, differ from the flow's. Whether the routed
-top keeps its timing, its trunk check and its port skew is not known
-until it is routed and signed off.
+Base top:
 
-DETAILED
+========================== =========== =========== =========== ===========
+figure                     flow        rule off    off, back   one track
+========================== =========== =========== =========== ===========
+global_route               4,798 s     90 s        110 s       96 s
+rule dropped (GRT-0273)    6 nets      -           -           none
+overflow at the end        0           0           0           0
+wire (GRT-0018)            913,895 um  907,872 um  907,872 um  907,882 um
+setup after the repairs    -1.2 ps     -8.9 ps     -3.6 ps     -10.3 ps
+hold after the repairs     +15.0 ps    -5.8 ps     -9.7 ps     +15.0 ps
+========================== =========== =========== =========== ===========
+
+Final top:
+
+========================== =========== =========== ===========
+figure                     flow        off, back   one track
+========================== =========== =========== ===========
+global_route               4,621 s     105 s       93 s
+overflow at the end        0           0           0
+wire (GRT-0018)            915,003 um  910,023 um  910,036 um
+setup after the repairs    +0.0 ps     -8.5 ps     +0.3 ps
+hold after the repairs     +15.0 ps    -2.4 ps     +15.0 ps
+========================== =========== =========== ===========
+
+With no rule, the trunk ran partly on M2 to M5 (guides of
+``clktrunk_row_clk``: 76 um on M4; of ``clktrunk_row_half0_clk``: 54 um
+on M2 to M4), where the flow's guides keep it on M6 and M7; the slices'
+clock came later through the longer, more resistive wire, and the worst
+hold after the repairs was at a kept tag net, ``tag_rd_ready[0]`` into
+``u_slice0`` (-9.7 ps base), which those repairs do not touch. With the
+one-track rule the trunk stays on M6 and M7 (``clktrunk_row_clk`` 329 um
+on M6 and 16 um on M7, against 325 um on M6 in the flow) and hold after
+the repairs is as in the flow. The base top's worst setup path after the
+repairs is then the two-port response path, ``ha1_rsp_ready`` to
+``u_response_order.port_reg[26]`` (-10.3 ps against -1.2 ps in the
+flow), which the routed top's threshold-voltage swaps are there to take.
+The whole step took 820 s (base, 3 threads) and 621 s (final, 4 threads),
+against about 6,000 s.
+
+The flow takes the one-track hook as its PRE_GLOBAL_ROUTE_TCL
+(``flow/sabugal_tag/config.mk``). Its base top's detailed route (the
+flow's ``do-5_2_route``, 8 threads, from the trial's ``5_1_grt.odb``)
+left 8,364 violations after its first iteration, in 35.7 minutes with a
+peak of 10.3 GB, and 5,933 at 30% of its second. The route had not
+ended when this was written (05:50).
 
 Not run
 -------
@@ -112,5 +145,5 @@ Not run
 Neither top was detailed-routed, ECO'd or signed off in this run; the
 tops' hand-off views, own checks, the revision comparison and the summary
 did not run. No row of runs/signoff.csv was renewed. The trials above were
-run outside the make, on copies of this run's databases, and they are not
-a change of the flow.
+run outside the make, on copies of this run's databases; no top routed
+with the one-track hook has been through the ECO rounds or sign-off.

@@ -122,6 +122,11 @@ export HOLD_SLACK_MARGIN = 15
 # five nets and still ended with an overflow of 91 on M5 to M7 along the
 # west band and the row channel, and stopped the flow (GRT-0116).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The full global route gives the trunk's nets a one-track rule on M6 and
+# M7 in place of their own, which the global router counts as far more
+# than it is and drops net by net, starting over after each (4,798 s
+# against 96 s on clean-signoff-10's base top; global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
 

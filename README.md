@@ -102,12 +102,17 @@ the make), not yet at the final top:
   non-default rule one net at a time and starting its iterations over
   after each; the run was stopped at 04:30, with the final top in
   detailed routing, since neither top could reach sign-off within the
-  host's session. A trial hook (`flow/sabugal_tag/global_route.tcl`, not
-  used by the flow) routes globally with the rule off and puts it back:
-  110 s instead of 4,798 s on the base top, no overflow, but the trunk
-  routes differently and the repairs after it left -9.7 ps of hold at a
-  kept tag input.
-
+  host's session.
+- The top's flow now routes globally with the trunk's nets on a one-track
+  rule of M6 and M7, and puts their own rule back before the repairs and
+  detailed routing (`flow/sabugal_tag/global_route.tcl`). In trials on
+  `clean-signoff-10`'s databases the global route took 96 s (base) and
+  93 s (final) in place of 4,798 and 4,621 s, with no overflow, and the
+  repairs after it gave hold +15.0 ps at both tops, as before, and setup
+  +0.3 ps (final) and -10.3 ps (base, `ha1_rsp_ready` to
+  `u_response_order`, against -1.2 ps). The base top's detailed route
+  from it left 8,364 violations after its first iteration (35.7 minutes).
+  No top routed this way has been signed off.
 - `clean-signoff-9` (runs/clean-signoff-9.rst), `make signoff
   SIGNOFF_RECORD=--record` at `b3f1d23` in a copy of `clean-signoff-8`'s
   build folder, continued at `339821e` in a fresh clone on the same
@@ -198,10 +203,12 @@ Open:
   base top needed a fifth ECO round run outside the make, so no single
   `make signoff` has yet signed off the mended RTL, and the last one
   (`clean-signoff-10`) was stopped before the tops' detailed routes ended.
-  A whole `make signoff` takes longer than one session of its host: about
-  2 h 20 min to the slices' views, 30 minutes to the tops' trees, 1 h 40
-  min of global routing, two detailed routes in turn and the ECO rounds
-  and sign-off after them.
+  A whole `make signoff` has taken longer than one session of its host:
+  about 2 h 20 min to the slices' views, 30 minutes to the tops' trees,
+  1 h 40 min of global routing (under 15 minutes with
+  `flow/sabugal_tag/global_route.tcl`, in trials), two detailed routes in
+  turn (the base top's first iteration alone took 36 minutes on the
+  latest host), and the ECO rounds and sign-off after them.
 - The router's clean-up rounds at a slice edge: the M6 short that
   clean-signoff-8's base top and clean-signoff-9's final top ended on
   comes from global routing guides that hold a net's climb to M7 in the
