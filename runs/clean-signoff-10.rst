@@ -135,9 +135,14 @@ against about 6,000 s.
 The flow takes the one-track hook as its PRE_GLOBAL_ROUTE_TCL
 (``flow/sabugal_tag/config.mk``). Its base top's detailed route (the
 flow's ``do-5_2_route``, 8 threads, from the trial's ``5_1_grt.odb``)
-left 8,364 violations after its first iteration, in 35.7 minutes with a
-peak of 10.3 GB, and 5,933 at 30% of its second. The route had not
-ended when this was written (05:50).
+ended with no violation (8,364, 952, 622, 13 and 0 after its five
+iterations) in 4,956 s (82.6 minutes, the first two iterations 36 minutes
+each), with a peak of 10.6 GB. The first iterations ran beside the final
+top's global-route trial (4 threads), on a host where the flow's own
+global routes took 99 minutes against about 55 in clean-signoff-9;
+clean-signoff-9's base top routed in 42 minutes at a peak of 32.0 GB on
+the host before. This route went no further: no ECO round, report or
+sign-off ran on it.
 
 Not run
 -------

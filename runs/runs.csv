@@ -74,4 +74,4 @@ clean-signoff-8,2026-12-25,ca268a6,both levels and revisions,make signoff from a
 two-port-rate-1,2026-12-25,b3f1d23,both levels,bench: one slice fed from both ports with both readies high takes 1.000 lookups a cycle with the order kept (0.575 before 4562111); review backpressure stress and workload runs pass (534.3 lookups per us; hit latency 7); 4562111's path from hax_rsp_ready missed setup by 286.6 ps at the base top's placement,-,-,-,-,-,-,-,-
 clean-signoff-9,2026-12-25,b3f1d23 to eeee7dd,both levels and revisions,"make signoff SIGNOFF_RECORD=--record in a copy of clean-signoff-8's build folder, continued at 339821e and finished by scripts: base slice SIGNOFF PASS 29 passed and final slice SIGNOFF PASS 30 passed; tops restarted from global placement at 8c370d9 with no overflow; base top SIGNOFF PASS 29 passed after a fifth ECO round of eeee7dd (figures in this row; IR 1.54%, 303.2 mW); final top's first ECO round kept an M6 short at a slice edge and its router crashed twice, its second round of eeee7dd routed clean and its sign-off had not ended at 23:10",3.7,0.0,9.7,0,0,-,-,24516
 clean-signoff-10,2026-12-25,ebad14d,both levels and revisions,"make signoff SIGNOFF_RECORD=--record from a clean clone with an empty build folder: base slice SIGNOFF PASS 29 passed (figures in this row) and final slice SIGNOFF PASS 30 passed (setup +18.8 ps; IR 0.63%); tops' global routes 4798 s and 4621 s (the rule dropped on six trunk nets each, no overflow); stopped at 04:30 in the final top's detailed route",14.9,0.0,9.1,0,0,-,56.5,-
-top-grt-rule-1,2026-12-26,ebad14d with global_route.tcl,sabugal_tag,"global route trials on clean-signoff-10's 4_cts.odb (figures: base, one-track rule): the trunk on a one-track M6/M7 rule for the full route took 96 s (base) and 93 s (final) against 4798 and 4621 s; hold after the repairs +15.0 ps both; the rule taken off with no replacement let the trunk onto M2 to M5 (hold -9.7 ps base); base detailed route 8364 violations after its first iteration (35.7 min)",-10.3,-,15.0,0,-,-,-,-
+top-grt-rule-1,2026-12-26,ebad14d with global_route.tcl,sabugal_tag,"global route trials on clean-signoff-10's 4_cts.odb (figures: base, one-track rule): the trunk on a one-track M6/M7 rule for the full route took 96 s (base) and 93 s (final) against 4798 and 4621 s; hold after the repairs +15.0 ps both; the rule taken off with no replacement let the trunk onto M2 to M5 (hold -9.7 ps base); base detailed route from it ended with 0 violations in 4956 s at a peak of 10.6 GB (8364 after its first iteration); no ECO or sign-off",-10.3,-,15.0,0,0,-,-,-

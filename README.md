@@ -111,8 +111,8 @@ the make), not yet at the final top:
   repairs after it gave hold +15.0 ps at both tops, as before, and setup
   +0.3 ps (final) and -10.3 ps (base, `ha1_rsp_ready` to
   `u_response_order`, against -1.2 ps). The base top's detailed route
-  from it left 8,364 violations after its first iteration (35.7 minutes).
-  No top routed this way has been signed off.
+  from it ended with no violation in 82.6 minutes at a peak of 10.6 GB.
+  No top routed this way has been through the ECO rounds or signed off.
 - `clean-signoff-9` (runs/clean-signoff-9.rst), `make signoff
   SIGNOFF_RECORD=--record` at `b3f1d23` in a copy of `clean-signoff-8`'s
   build folder, continued at `339821e` in a fresh clone on the same
@@ -207,8 +207,8 @@ Open:
   about 2 h 20 min to the slices' views, 30 minutes to the tops' trees,
   1 h 40 min of global routing (under 15 minutes with
   `flow/sabugal_tag/global_route.tcl`, in trials), two detailed routes in
-  turn (the base top's first iteration alone took 36 minutes on the
-  latest host), and the ECO rounds and sign-off after them.
+  turn (83 minutes for the base top's on the latest host), and the ECO
+  rounds and sign-off after them.
 - The router's clean-up rounds at a slice edge: the M6 short that
   clean-signoff-8's base top and clean-signoff-9's final top ended on
   comes from global routing guides that hold a net's climb to M7 in the
