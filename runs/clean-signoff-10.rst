@@ -49,8 +49,8 @@ The run stopped
 ~~~~~~~~~~~~~~~
 
 At 04:30 the run was stopped (``make signoff`` and its children, by
-session). By then it could not reach either top's sign-off within this
-host's session: the base top's detailed route could start only after the
+process group). By then it could not reach either top's sign-off in the
+time the host stays up for one run: the base top's detailed route could start only after the
 final's (the router lock), each took 37 to 42 minutes in
 clean-signoff-9, the final top's ECO rounds would then wait for the base
 top's route, and a top's sign-off takes about an hour. The slices'

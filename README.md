@@ -102,7 +102,7 @@ the make), not yet at the final top:
   non-default rule one net at a time and starting its iterations over
   after each; the run was stopped at 04:30, with the final top in
   detailed routing, since neither top could reach sign-off within the
-  host's session.
+  time the host stays up for one run.
 - The top's flow now routes globally with the trunk's nets on a one-track
   rule of M6 and M7, and puts their own rule back before the repairs and
   detailed routing (`flow/sabugal_tag/global_route.tcl`). In trials on
@@ -203,7 +203,7 @@ Open:
   base top needed a fifth ECO round run outside the make, so no single
   `make signoff` has yet signed off the mended RTL, and the last one
   (`clean-signoff-10`) was stopped before the tops' detailed routes ended.
-  A whole `make signoff` has taken longer than one session of its host:
+  A whole `make signoff` has taken longer than the host stays up for one run:
   about 2 h 20 min to the slices' views, 30 minutes to the tops' trees,
   1 h 40 min of global routing (under 15 minutes with
   `flow/sabugal_tag/global_route.tcl`, in trials), two detailed routes in
