@@ -120,12 +120,11 @@ TOP_ECO_ROUNDS := 1 2 3 4
 top_eco_metrics = build/sabugal_tag/logs/asap7/sabugal_tag/$(REVISION)/6_report.json
 top_eco_drc = build/sabugal_tag/reports/asap7/sabugal_tag/$(REVISION)/eco_repair_drc.rpt
 
-# The top's detailed route peaks at 22 to 32 GB (clean-signoff-5,
-# clean-signoff-9), so it runs alone at the router to stay within a 47 GB
-# host. An ECO round peaks at 12 to 13 GB (clean-signoff-8), so the two
-# revisions' rounds share the router with each other, but not with a
-# detailed route.
-top_router = flock $(CURDIR)/build/sabugal_tag/router.lock
+# From the one-track global route (global_route.tcl), the top's detailed
+# route peaked at 10.6 GB (clean-signoff-10, base), and an ECO round peaks at
+# 12 to 13 GB (clean-signoff-8), so the two revisions' routes and rounds run
+# side by side on a 47 GB host, sharing the router lock.
+top_router = flock --shared $(CURDIR)/build/sabugal_tag/router.lock
 top_eco_router = flock --shared $(CURDIR)/build/sabugal_tag/router.lock
 
 route-sabugal_tag: place-sabugal_tag
