@@ -419,7 +419,7 @@ off.
 | `make ci` | the test command (952 s in CI at `8a186bc`, before the walker preset bench, which takes 91 s here, was added): model tests, the register bridge bench, the walker preset bench, function checks of both levels and both revisions (`ci-final` runs the final revision's bench, every case), the slice flow through global placement with its constraint and floorplan checks, early constraint checks of both levels |
 | `make place` | both levels through detailed placement, with the slice views for the top |
 | `make route` | both levels to GDS (`REVISION=base` or `final`), each routed database mended by the threshold-voltage ECO and the hold, slew, capacitance, setup and clock-leaf ECO (up to four rounds, while the report shows a repair left to do, and a last swap round at the top); the slice's views from its final database |
-| `make signoff` | both revisions of both levels from a clean checkout to GDS, `signoff run` on each configuration, the hand-off views, the own checks, the revision comparison and a summary (hours, outside CI); the revisions run side by side, and the slice's sign-off while the top is built, but take turns at the top's router for memory; `SIGNOFF_RECORD=--record` makes the tops' runs renew their rows of runs/signoff.csv |
+| `make signoff` | both revisions of both levels from a clean checkout to GDS, `signoff run` on each configuration, the hand-off views, the own checks, the revision comparison and a summary (hours, outside CI); the revisions run side by side, the tops' detailed routes and ECO rounds too, and the slice's sign-off while the top is built; `SIGNOFF_RECORD=--record` makes the tops' runs renew their rows of runs/signoff.csv |
 | `make final` | the final revision's tree in build/final (`eco/apply.sh`) and the check of its generated sign-off configurations |
 | `make final-bench`, `make final-model` | the final revision's directed cases one by one, `final_decay` and `final_workload` among them (in CI and in `make signoff`; the rate goes to build/final/bench.txt), and its reference model and Murphi pipeline model |
 | `make bridge-bench` | the configuration bridge alone, with one synchronizer input delayed in each run, through each reset alone at every phase of a sweep (in CI) |
