@@ -6,11 +6,22 @@ source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
 # the extracted parasitics of the last report, each corner with its own.
 # New and resized cells are legalized around the cells already placed, which
 # stay where they are, and only nets whose pins changed are routed again.
+# The SDC takes each port budget's reference register at the mean clock
+# arrival when it is read, so the parasitics come first, as in sign-off, and
+# again after it, since a load that the SDC sets is timed only once they are
+# read again. With the SDC first, the base top of clean-signoff-11 counted
+# ha0_rsp_ready's budget from a register 27.8 ps before the mean at SS and
+# read +10.6 ps of setup to u_ha0_egress.held_reg[15] where sign-off read
+# -17.1 ps.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+proc read_eco_parasitics {} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
 }
+read_eco_parasitics
+read_sdc $::env(FLOW_SDC)
+read_eco_parasitics
 set_propagated_clock [all_clocks]
 # The flow's stages set the cells that repair may not use; a script run on
 # its own must set them too. Without this the ECO of top-route-5 buffered

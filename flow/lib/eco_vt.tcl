@@ -4,7 +4,11 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 # Setup misses left on the routed database are mended by threshold-voltage
 # swaps only. A swap keeps the cell's footprint and pins, so no cell moves
 # and no wire changes, and only the GDS is written again.
+# Parasitics before the SDC and again after it, as in eco_repair.tcl, so
+# that the port budgets count from the registers' mean clock arrival with
+# the extracted wires, as sign-off counts them.
 set ::clock_tree_built 1
+read_spef $::env(RESULTS_DIR)/6_final.spef
 read_sdc $::env(FLOW_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
