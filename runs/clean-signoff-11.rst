@@ -1,0 +1,95 @@
+clean-signoff-11: make signoff from a clean clone with the mended RTL
+====================================================================
+
+``make signoff SIGNOFF_RECORD=--record`` ran from 14:11 on 2026-12-26 in a
+fresh clone at ``b130ab1``, with an empty build folder, on a new host of
+15 cores and 47 GB (the host of clean-signoff-10 had been replaced and its
+build folder was lost). ``b130ab1`` is ``ae1fc44``'s flow, with the top's
+one-track global route, plus a Makefile change that lets the two tops'
+detailed routes share the router lock. This is a clean run: no step was
+run by hand and no file changed in the clone while it ran. The host is
+about twice as fast as clean-signoff-10's.
+
+Slices
+------
+
+Both slices were placed by 14:23 and their detailed routes (two at once,
+8 threads each, 29 and 27 minutes) ended with no violation at 15:00; their
+ECOs ended at 15:07. Both passed sign-off (``scripts/signoff_summary.py``
+on the two sign-off folders), with the figures of clean-signoff-10 except
+the final slice's mutant score:
+
+========================== ============================= =============================
+figure                     base                          final
+========================== ============================= =============================
+verdict                    SIGNOFF PASS, 29 passed       SIGNOFF PASS, 30 passed
+setup, hold (worst)        +14.9 ps, +9.1 ps             +18.8 ps, +9.9 ps
+static IR drop             0.80%                         0.63%
+sign-off utilization       56.5%                         57.6%
+mutants (all, control)     93.3%, 100%                   90.0%, 100%
+bench lookups per us       534.3                         534.3
+========================== ============================= =============================
+
+The final slice's mutant check drew a sample that holds a survivor not
+seen before, 24: ``t2_lookup | t2_walk`` stuck at 1 in
+``at_t2[j] & (t2_lookup | t2_walk)`` (``inflight_table.v`` of the final
+revision), so an entry's decision fields (hit, way, status, victim tag,
+retired way, refetch) are also written at a replayed or scrub decision.
+Such an entry has no response or record due (both are written from
+``t2_lookup`` and ``t2_walk`` in the same cycle), and a replayed entry is
+decided again before either is due, so the fault looks unobservable at
+the pins; that is reasoning, not a proof, and the survivor stays listed.
+Survivors 1 and 7 are the ones listed before.
+
+Tops
+----
+
+The slices' views were written by 15:11, and both tops were placed by
+15:24 and their trees built by 15:27. Global routing with the trunk's nets
+on the one-track rule (FLW-0982, FLW-0983) took 263 s (base) and 281 s
+(final) for the whole step, with no overflow and 907,882 and 910,036 um of
+wire, as in the trials of clean-signoff-10. The two detailed routes ran
+side by side (8 threads each): the base top's ended with no violation
+(8,364, 952, 622, 13, 0) in 34.4 minutes at a peak of 11.2 GB, the final
+top's with one violation after 36.7 minutes at a peak of 11.0 GB.
+
+ECO rounds (``make``'s own sequence):
+
+- Base top: round 1 (518 cells, two kept tag pins with a buffer of their
+  own, ``u_slice0/tag_rd_ready`` at -20.1 ps and ``u_slice1/tag_rd_ready``
+  at -18.9 ps) stopped on DRT-1231 at a scan flop's SE pin, and the ECO
+  started over with that pin's net routed anew, as the flow provides; the
+  route then ended clean. Round 2 (10 cells) ended clean; the report
+  still read -10.1 ps of hold at ``tag_rd_ready[0]`` to ``u_slice0``,
+  round 3 changed nothing (RSZ-0064; the kept pin already has its buffer),
+  and the rounds ended. The last swap round swapped 24 cells.
+- Final top: round 1 left the M6 short at the west edge of ``u_slice4``
+  (one violation, ``_02234_``), whose guides the clean-up round widened
+  outside the slice; round 2 routed clean; round 3 added 7 hold buffers.
+
+Base top sign-off
+~~~~~~~~~~~~~~~~~
+
+SIGNOFF FAIL: every check passed but slack, where setup at SS missed on
+two endpoints, by 17.1 ps at ``ha0_rsp_ready`` to
+``u_ha0_egress.held_reg[15]`` (0.032 ns in all). Hold at FF was +5.5 ps,
+at the same kept tag pin where the flow's report read -10.1 ps.
+
+Cause. The SDC sets each port budget from the register whose clock
+arrives at the mean (``at_mean_arrival``), chosen when the SDC is read.
+Sign-off reads the parasitics, then the SDC, then the parasitics again.
+The ECO scripts (``flow/lib/eco_repair.tcl``, ``flow/lib/eco_vt.tcl``) read
+the SDC first, so they chose the reference without wire delays. On this
+database (``6_final.odb`` with the flow's SPEF, the slow corner), the
+flow's order took ``u_event_sync.evt_kind_reg[11]``, whose clock arrives
+at 549.9 ps, and read +10.6 ps of setup on the path above; sign-off took
+a register at 577.6 ps, 27.8 ps later, and read -17.1 ps with the same
+data and capture delays to the picosecond. Reading the parasitics first
+gave the flow -16.8 ps there. So the last swap round saw no miss and left
+six RVT cells on the path, and the hold rounds counted the input budgets
+from the early reference too (two hold buffers, 50 ps, sit on
+``ha0_rsp_ready`` ahead of the path).
+
+``fd349d0`` reads the parasitics before the SDC and again after it in
+both ECO scripts, as sign-off does. It changes the slices' ECOs too,
+since the slice's SDC takes its budgets the same way.
