@@ -72,7 +72,9 @@ Base top sign-off
 
 SIGNOFF FAIL: every check passed but slack, where setup at SS missed on
 two endpoints, by 17.1 ps at ``ha0_rsp_ready`` to
-``u_ha0_egress.held_reg[15]`` (0.032 ns in all). Hold at FF was +5.5 ps,
+``u_ha0_egress.held_reg[15]`` and by 14.7 ps at ``ha1_req_addr[0]`` to
+``u_ha1_ingress.u_boundary.out_data_reg[58]`` (0.032 ns in all), both from
+inputs. Hold at FF was +5.5 ps,
 at the same kept tag pin where the flow's report read -10.1 ps.
 
 Cause. The SDC sets each port budget from the register whose clock

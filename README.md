@@ -108,14 +108,17 @@ was run by hand. Figures from the sign-off runs' reports
 | `sabugal_tag`, final | sign-off running at 19:26 | slack check passed | - | - |
 
 The base top missed setup at `ha0_rsp_ready` to
-`u_ha0_egress.held_reg[15]` (and a second endpoint of the same port path),
-the two-port response path of `b3f1d23`. The flow's ECO had read +10.6 ps
+`u_ha0_egress.held_reg[15]` (-17.1 ps), the two-port response path of
+`b3f1d23`, and at `ha1_req_addr[0]` to
+`u_ha1_ingress.u_boundary.out_data_reg[58]` (-14.7 ps), both input paths. The flow's ECO had read +10.6 ps
 there: it read the SDC before the parasitics, so the SDC's port budgets
 took their reference register at the mean clock arrival without wire
 delays, 27.8 ps earlier than sign-off's at SS. `fd349d0` reads the
 parasitics before the SDC and again after it in both ECO scripts, as
 sign-off does; the flow then reads -16.8 ps on that path, so the swap and
-hold rounds see the miss. A trial of `fd349d0` on a copy of this run's build folder (the make's own ECO sequence on the base top's routed database, then its sign-off) is running.
+hold rounds see the miss. A trial of `fd349d0` on a copy of this run's
+build folder (the make's own ECO sequence on the base top's routed
+database, then its sign-off) is running.
 
 Earlier runs of the mended RTL, each with its record in runs/:
 `clean-signoff-8` (both slices passed; base top ECO stopped on DRT-1231;
