@@ -95,3 +95,57 @@ from the early reference too (two hold buffers, 50 ps, sit on
 ``fd349d0`` reads the parasitics before the SDC and again after it in
 both ECO scripts, as sign-off does. It changes the slices' ECOs too,
 since the slice's SDC takes its budgets the same way.
+
+Final top sign-off
+~~~~~~~~~~~~~~~~~~
+
+The final top's ECO ran four rounds (the fourth changed nothing) and the
+last swap round. SIGNOFF PASS, 30 passed: setup +7.3 ps at SS, hold
++14.7 ps at FF, IR 1.54%, 302.8 mW at TT, clock slew 43.8 ps at TT, port
+skew 35.9 ps, DRC, LVS and router clean, mutants 96.7% (control 100%,
+survivor 24 the event decode listed before). Its figures were written to
+runs/signoff.csv by ``--record``. The verdict came at about 20:02.
+
+The base top's figures were written to runs/signoff.csv by ``--record``
+too, although its run failed; the project's file keeps the base top's
+row of clean-signoff-9, which passed.
+
+Own checks, comparison and views
+--------------------------------
+
+=========================== ================================ ================================
+check                       base                             final
+=========================== ================================ ================================
+floorplan (6_final)         passes (both levels)             passes (both levels)
+SLVT share                  slice 11.6%, top 6.2%            slice 11.5%, top 5.4%
+scan shift                  4 of 4, 36 of 36 chains          4 of 4, 36 of 36 chains
+reset four-state check      passes                           passes
+final revision's cases      -                                pass; final_workload 528.8 per us
+flat timing, SS             FAIL: insertion 650.3 ps, skew   FAIL: insertion 636.3 ps, skew
+                            111.2 ps, setup -28.7 ps         82.4 ps, setup -10.6 ps
+flat timing, FF             FAIL: hold -3.9 ps               passes: hold +3.4 ps
+trunk check                 FAIL: spread 9.3%                FAIL: spread 8.7%
+=========================== ================================ ================================
+
+``make compare-revisions`` found the two revisions' outlines, core areas,
+pins, pin layers and shapes, pin order and slice placement identical at
+both levels, and failed on the flat figures it holds (base insertion and
+skew, final insertion). The hand-off views of both revisions were written
+to build/views; the base's come from a top that failed sign-off. The
+summary ran. ``make signoff`` ended at 20:03 with an error, as its failed
+steps require.
+
+Trial of fd349d0
+----------------
+
+A copy of the build folder (slices, tops and the slices' sign-off
+reports) in a clone at ``fd349d0``, whose source files were dated before
+the build so that the make took every earlier result as current, and the
+base top's ``6_eco.done`` removed: ``make route-sabugal_tag REVISION=base
+NUM_CORES=4`` started the ECO sequence again from the routed database.
+Its first swap round, with the port budgets counted as sign-off counts
+them, began at -87.0 ps (the same as before) and swapped 431 cells
+against 350, and ended at +8.5 ps; the first repair round inserted 242
+hold buffers and stopped on DRT-1231 at the same scan flop's SE pin, and
+the ECO started over. The trial had not ended when this record was
+written; no sign-off has run on it.

@@ -18,19 +18,19 @@ sabugal_tag,wire_length_um,856698
 sabugal_tag_final,bench_cycles,12969
 sabugal_tag_final,bench_hit_latency_cycles,7
 sabugal_tag_final,bench_slice_lookups_per_us,534.3
-sabugal_tag_final,cell_area_um2,3175.13
+sabugal_tag_final,cell_area_um2,3320.77
 sabugal_tag_final,core_area_um2,172109
 sabugal_tag_final,die_area_um2,176084
 sabugal_tag_final,excepted_endpoints,548
 sabugal_tag_final,exceptions,8
-sabugal_tag_final,hold_slack_ns,0.000858
+sabugal_tag_final,hold_slack_ns,0.014655
 sabugal_tag_final,max_delays_ns,1
 sabugal_tag_final,period_ns,1
-sabugal_tag_final,power_mw,303.083
-sabugal_tag_final,setup_slack_ns,0.021452
-sabugal_tag_final,synth_cells,12163
-sabugal_tag_final,timed_endpoints,22708
-sabugal_tag_final,wire_length_um,888401
+sabugal_tag_final,power_mw,302.832
+sabugal_tag_final,setup_slack_ns,0.007342
+sabugal_tag_final,synth_cells,12598
+sabugal_tag_final,timed_endpoints,23088
+sabugal_tag_final,wire_length_um,859319
 tag_slice,bench_cycles,12969
 tag_slice,bench_hit_latency_cycles,7
 tag_slice,bench_slice_lookups_per_us,534.3

@@ -105,7 +105,7 @@ was run by hand. Figures from the sign-off runs' reports
 | `tag_slice`, base | SIGNOFF PASS, 29 passed | +14.9 ps, +9.1 ps | 0.80% | mutants 93.3% (control 100%), 534.3 lookups per us |
 | `tag_slice`, final | SIGNOFF PASS, 30 passed | +18.8 ps, +9.9 ps | 0.63% | mutants 90.0% (control 100%), 534.3 lookups per us |
 | `sabugal_tag`, base | SIGNOFF FAIL, 28 passed, slack failed | -17.1 ps (SS, 2 endpoints), +5.5 ps (FF) | 1.54% | DRC, LVS and router clean; clock slew 41.1 ps at TT, port skew 32.3 ps; 303.2 mW; mutants 96.7% (control 100%) |
-| `sabugal_tag`, final | sign-off running at 19:26 | slack check passed | - | - |
+| `sabugal_tag`, final | SIGNOFF PASS, 30 passed | +7.3 ps (SS), +14.7 ps (FF) | 1.54% | DRC, LVS and router clean; clock slew 43.8 ps at TT, port skew 35.9 ps; 302.8 mW; mutants 96.7% (control 100%) |
 
 The base top missed setup at `ha0_rsp_ready` to
 `u_ha0_egress.held_reg[15]` (-17.1 ps), the two-port response path of
@@ -118,7 +118,18 @@ parasitics before the SDC and again after it in both ECO scripts, as
 sign-off does; the flow then reads -16.8 ps on that path, so the swap and
 hold rounds see the miss. A trial of `fd349d0` on a copy of this run's
 build folder (the make's own ECO sequence on the base top's routed
-database, then its sign-off) is running.
+database) had not ended when these figures were written.
+
+Own checks in the same run: floorplan, SLVT share (slices 11.6% and
+11.5%, tops 6.2% and 5.4%), scan shift (4 of 4 slice chains, 36 of 36 top
+chains), the four-state reset check and the final revision's cases
+(`final_workload` 528.8 lookups per us) pass; flat timing and the trunk
+check fail, as listed under Open. `make compare-revisions` on the two new
+top databases found outlines, pins, pin order and slice placement
+identical at both levels, and failed on flat insertion (650.3 ps base,
+636.3 ps final, against 600) and the base's flat skew (111.2 ps against
+100), the figures it also holds. The hand-off views of both revisions
+were written (build/views), the base's from a top that failed sign-off.
 
 Earlier runs of the mended RTL, each with its record in runs/:
 `clean-signoff-8` (both slices passed; base top ECO stopped on DRT-1231;
@@ -128,7 +139,9 @@ base top passed, the last after a fifth ECO round outside the make; the
 host stopped in the final top's sign-off) and `clean-signoff-10` (both
 slices passed; stopped in the tops' detailed routes, whose global routes
 had taken 99 minutes before the one-track rule of `ae1fc44`).
-runs/signoff.csv holds the base top's figures of `clean-signoff-9` and the final top's of the RTL before the mends; `clean-signoff-11`'s base top failed, so its row is not taken.
+runs/signoff.csv holds the final top's figures of `clean-signoff-11` and
+the base top's of `clean-signoff-9`, both with the mended RTL;
+`clean-signoff-11`'s base top failed, so its figures are not taken.
 
 Release 1.0 is the databases of the runs in the table below, with figures
 from commit `1fa88b3` (flow at `ce5720b`). Each level of each revision was
@@ -156,8 +169,10 @@ Open:
   `clean-signoff-11`'s base top: insertion 650.3 ps and skew 111.2 ps at
   SS against 600 and 100, setup -28.7 ps at SS (`u_slice7` fill set) and
   hold -3.9 ps at FF (`u_slice0`'s `tag_rd_valid`, behind the kept tag
-  input `tag_rd_ready[0]`); the trunk reaches the slice pins in 358 to
-  398 ps at SS against its 280 ps budget. The slice's timing views give
+  input `tag_rd_ready[0]`); in its final top: insertion 636.3 ps, skew
+  82.4 ps, setup -10.6 ps at SS (`u_slice3` event set), hold +3.4 ps. The
+  trunk reaches the slice pins in 358 to 407 ps at SS against its 280 ps
+  budget. The slice's timing views give
   setup and hold at its inputs without the 5% derate and for ideal input
   slew, so the top's own timing, sign-off's included, sees paths into a
   slice up to 52 ps better than flat timing does (runs/top-eco-rounds.rst).
@@ -200,7 +215,8 @@ Open:
 Closed:
 
 - The four fault mends above, each with its bench case, in both
-  revisions, and signed off at both slices.
+  revisions, signed off at both slices and at the final top in
+  `clean-signoff-11`.
 - The top's global route: with the trunk's nets on a one-track rule of
   M6 and M7 for the full route (`flow/sabugal_tag/global_route.tcl`,
   `ae1fc44`) it takes under five minutes with no overflow, against 99
