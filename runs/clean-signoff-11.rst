@@ -147,5 +147,20 @@ Its first swap round, with the port budgets counted as sign-off counts
 them, began at -87.0 ps (the same as before) and swapped 431 cells
 against 350, and ended at +8.5 ps; the first repair round inserted 242
 hold buffers and stopped on DRT-1231 at the same scan flop's SE pin, and
-the ECO started over. The trial had not ended when this record was
-written; no sign-off has run on it.
+the ECO started over and routed; round 2 (13 cells) and round 3 (4
+cells) routed clean, and round 4 ran as the flow's report still asked for
+one. After round 3 the ECO read setup +1.6 ps and hold +5.6 ps; the last
+swap round (16 cells and one launch register) left setup +14.8 ps and hold
++1.4 ps in the flow's timing. The ECO sequence ended at 21:14, 4 threads,
+about 2 h 50 min beside the other runs.
+
+``signoff run signoff/sabugal_tag.toml --only slack,clocks,electrical``
+on the trial's base top (``trial_base``, SIGNOFF PARTIAL, 3 passed):
+slack 36 of 36 items passed, setup +14.8 ps at SS and hold +5.5 ps at FF;
+clocks 16 of 16 and electrical 13 of 13 passed. The other checks did not
+run, so this is not a sign-off of that database. The same trial on the
+final top (begun at 20:10) had not ended its first repair round's route
+when the host's time ran out, and the base top's flow report still reads
+-10.1 ps of hold at ``tag_rd_ready[0]`` (``eco_round_needed.py`` reads the
+flow's ``6_report.json``, whose SDC keeps the reference register chosen
+when it was written), so the rounds run on to the fourth.

@@ -76,3 +76,4 @@ clean-signoff-9,2026-12-25,b3f1d23 to eeee7dd,both levels and revisions,"make si
 clean-signoff-10,2026-12-25,ebad14d,both levels and revisions,"make signoff SIGNOFF_RECORD=--record from a clean clone with an empty build folder: base slice SIGNOFF PASS 29 passed (figures in this row) and final slice SIGNOFF PASS 30 passed (setup +18.8 ps; IR 0.63%); tops' global routes 4798 s and 4621 s (the rule dropped on six trunk nets each, no overflow); stopped at 04:30 in the final top's detailed route",14.9,0.0,9.1,0,0,-,56.5,-
 top-grt-rule-1,2026-12-26,ebad14d with global_route.tcl,sabugal_tag,"global route trials on clean-signoff-10's 4_cts.odb (figures: base, one-track rule): the trunk on a one-track M6/M7 rule for the full route took 96 s (base) and 93 s (final) against 4798 and 4621 s; hold after the repairs +15.0 ps both; the rule taken off with no replacement let the trunk onto M2 to M5 (hold -9.7 ps base); base detailed route from it ended with 0 violations in 4956 s at a peak of 10.6 GB (8364 after its first iteration); no ECO or sign-off",-10.3,-,15.0,0,0,-,-,-
 clean-signoff-11,2026-12-26,b130ab1,both levels and revisions,"make signoff SIGNOFF_RECORD=--record from a clean clone with an empty build folder: base slice SIGNOFF PASS 29 passed and final slice SIGNOFF PASS 30 passed (figures of clean-signoff-10; final slice mutants 90.0%); tops' global routes 263 s and 281 s with no overflow; detailed routes side by side (0 and 1 violations; 11.2 and 11.0 GB); base top SIGNOFF FAIL on setup from two inputs (figures in this row), the ECO having counted port budgets from a reference chosen before the parasitics; final top SIGNOFF PASS 30 passed (setup +7.3 ps, hold +14.7 ps, IR 1.54%); revision comparison identical in outline, pins and slice placement, failed on flat insertion; views written",-17.1,-31.8,5.5,0,0,-,-,24702
+trial-eco-order-1,2026-12-26,fd349d0,sabugal_tag,"the make's ECO sequence again on a copy of clean-signoff-11's routed base top with the parasitics read before the SDC (4 threads): swap round 431 cells; rounds 1 to 4 (DRT-1231 restart in round 1) routed clean; signoff --only slack,clocks,electrical PARTIAL with all three passed (figures in this row); no full sign-off; the final top's trial did not finish",14.8,0.0,5.5,-,0,-,-,-

@@ -116,9 +116,11 @@ took their reference register at the mean clock arrival without wire
 delays, 27.8 ps earlier than sign-off's at SS. `fd349d0` reads the
 parasitics before the SDC and again after it in both ECO scripts, as
 sign-off does; the flow then reads -16.8 ps on that path, so the swap and
-hold rounds see the miss. A trial of `fd349d0` on a copy of this run's
-build folder (the make's own ECO sequence on the base top's routed
-database) had not ended when these figures were written.
+hold rounds see the miss. In a trial of `fd349d0` on a copy of this
+run's build folder (the make's own ECO sequence on the base top's routed
+database), `signoff run --only slack,clocks,electrical` passed all three
+checks with setup +14.8 ps and hold +5.5 ps; the other checks did not run
+on it, so that database is not signed off.
 
 Own checks in the same run: floorplan, SLVT share (slices 11.6% and
 11.5%, tops 6.2% and 5.4%), scan shift (4 of 4 slice chains, 36 of 36 top
